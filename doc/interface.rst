@@ -1,0 +1,190 @@
+Celosia-BCJR interface
+======================
+
+This is what the detector shows at its ports and registers, complete enough to
+verify it from. Cycles are ``clk`` cycles unless a ``ring_clk`` cycle is
+named. The arithmetic, slot mapping and launch rule that the timing below
+refers to are in the specification.
+
+Ports
+-----
+
+======================= ===== ====== ==========================================
+port                    dir   width  function
+======================= ===== ====== ==========================================
+clk                     in    1      core clock, 741 ps
+ring_clk                in    1      register ring clock, 8 ns, asynchronous
+rst_n                   in    1      core reset, active low, asynchronous
+ring_rst_n              in    1      ring reset, active low, asynchronous
+smp_valid               in    1      sample word valid
+smp_data                in    256    eight 4D symbols, 8-bit samples
+apr_valid               in    1      a-priori word valid
+apr_llr                 in    192    eight symbols of four 6-bit LLRs
+apr_due                 out   1      an a-priori word is due 4 cycles later
+apr_due_slot            out   4      slot of that word
+apr_due_first           out   1      that word is word 0 of its sub-block
+ext_valid               out   1      extrinsic word valid
+ext_llr                 out   192    eight symbols of four 6-bit LLRs
+ext_slot                out   4      slot of the extrinsic word
+ext_first               out   1      the word is word 0 of its sub-block
+ring_in_valid           in    1      ring word valid (``ring_clk``)
+ring_in_data            in    16     ring word
+ring_out_valid          out   1      ring word valid (``ring_clk``)
+ring_out_data           out   16     ring word
+scan_en                 in    1      scan shift enable
+test_mode               in    1      test mode: reset synchronizers bypassed
+scan_in                 in    12     scan chain inputs
+scan_out                out   12     scan chain outputs
+======================= ===== ====== ==========================================
+
+Every input is sampled and every output driven by a register on the rising
+edge of its clock, except the resets.
+
+Streams
+-------
+
+Formats
+~~~~~~~
+
+* ``smp_data``: symbol i (0 to 7, 0 first in time) in bits ``[32i +: 32]``,
+  with XI in bits 7:0, XQ in 15:8, YI in 23:16 and YQ in 31:24, two's
+  complement.
+* ``apr_llr`` and ``ext_llr``: symbol i in bits ``[24i +: 24]``, with the LLRs
+  of XI in bits 5:0, XQ in 11:6, YI in 17:12 and YQ in 23:18, two's
+  complement. A positive LLR favours bit 0.
+
+Samples
+~~~~~~~
+
+A word is accepted in every cycle where ``smp_valid`` is high and the core is
+out of reset. There is no back-pressure. The rate rule of the specification
+(at most 28 valid words in any 32 cycles and at most 448 in any 512) is the
+sender's. A word that breaks it is counted but not used, its span is dropped,
+and STATUS.over_rate is set.
+
+Sub-block j is made of words 28j to 28j+27, counted from the end of the core
+reset. It runs in slot ``j mod 16``.
+
+A-priori words
+~~~~~~~~~~~~~~
+
+Each a-priori word m (0 to 27) of a launched span has exactly one due cycle,
+``F + 28 + 16m``, where F is the span's launch. Four cycles ahead of it the
+detector drives ``apr_due`` high for one cycle with ``apr_due_slot`` and
+``apr_due_first`` (high for m = 0). The FEC drives the word with ``apr_valid``
+in the due cycle.
+
+* A due word with ``apr_valid`` low is taken as zero and counts in
+  APR_MISSING.
+* A valid word in a cycle where nothing is due is dropped and counts in
+  APR_UNEXPECTED.
+* While CONTROL.apr_enable is 0 every word is taken as zero and neither
+  counter moves. Announcements continue.
+* Words are never shifted: a late word counts as one missing and one
+  unexpected word.
+
+Due cycles of different slots never coincide, because each slot launches on
+its own phase of the 16-cycle frame.
+
+Extrinsic words
+~~~~~~~~~~~~~~~
+
+Extrinsic word m of a span leaves with ``ext_valid`` in cycle
+``F + 271 + 16m``, with ``ext_slot`` and ``ext_first``. Every launched span
+sends all 28 words, a dropped span zeros. Within a slot the sub-blocks come
+in order, and word m carries body symbols 8m to 8m+7.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring is a daisy chain in the ``ring_clk`` domain. A packet is two
+consecutive valid words; there is at least one idle cycle between packets.
+The ring master sends one request and waits for its response before the next.
+
+======= =============================================================
+word    bits
+======= =============================================================
+0       15:14 op (01 read, 10 write, 11 response), 13:8 hop, 7:0 address
+1       write data (request), read data (response)
+======= =============================================================
+
+A request with a non-zero hop is forwarded with the hop decremented. One with
+hop 0 is taken by this node, which answers with a response packet (op 11, bit
+13 set for an error, bits 12:8 zero, the request's address) once the access
+is done. Responses and packets with op 00 are forwarded unchanged. Forwarded
+packets leave two ``ring_clk`` cycles after they arrive.
+
+The access crosses to the ``clk`` domain by a four-phase handshake. A response
+carries an error, and the access is not made, when the core is in reset at
+the request or enters reset before the access is made, and when the address
+is not mapped. After a core reset the ring node takes a new request only once
+the handshake has returned to idle.
+
+Registers
+---------
+
+All registers are in the ``clk`` domain and reset by ``rst_n``. Data is 16
+bits; unused bits read 0.
+
+======== ============== ====== ========== ==========================================
+address  name           access reset      function
+======== ============== ====== ========== ==========================================
+0x00     ID             R      0xBC71     block identifier
+0x01     CONTROL        RW     0x0000     bit 0 apr_enable
+0x02     SCALE          RW     0x0009     bits 3:0 branch-input scale (shadow)
+0x03     COMMIT         W      (none)     any write copies SCALE and TAP_* to the
+                                          active set; reads 0
+0x04     TAP_X0         RW     0x0028     bits 7:0 tap h0 of X (shadow)
+0x05     TAP_XI         RW     0x0000     bits 7:0 tap hI of X (shadow)
+0x06     TAP_XQ         RW     0x0000     bits 7:0 tap hQ of X (shadow)
+0x07     TAP_Y0         RW     0x0028     bits 7:0 tap h0 of Y (shadow)
+0x08     TAP_YI         RW     0x0000     bits 7:0 tap hI of Y (shadow)
+0x09     TAP_YQ         RW     0x0000     bits 7:0 tap hQ of Y (shadow)
+0x10     STATUS         R/W1C  0x0000     bit 0 over_rate, bit 1 span_dropped
+                                          (sticky); bits 15:8 engine lanes busy (R)
+0x11     APR_MISSING    R/W    0x0000     due words not valid, saturating; any
+                                          write clears
+0x12     APR_UNEXPECTED R/W    0x0000     valid words not due, saturating; any
+                                          write clears
+0x13     DROPPED        R/W    0x0000     dropped spans, saturating; any write
+                                          clears
+======== ============== ====== ========== ==========================================
+
+The active set is what the feeder uses. A slot takes the active set at its
+launch, so a commit reaches each slot at its next launch, and no span ever
+runs on a mixed set. A register write and a counter increment in the same
+cycle: the write wins.
+
+Resets
+------
+
+============ =========================================================== ==================
+reset        clears                                                      minimum length
+============ =========================================================== ==================
+rst_n        every ``clk`` register: configuration, status, counters, the 64 ``clk`` cycles
+             feeder, the engines, the stream pipelines and the core side  and 5 ``ring_clk``
+             of the ring handshake                                        cycles
+ring_rst_n   the ring node and its side of the handshake                  5 ``ring_clk``
+                                                                          cycles
+============ =========================================================== ==================
+
+Both resets assert and release synchronously to their own clock, two cycles
+after the pin. While the core is in reset no sample or a-priori word is
+accepted, ``apr_due`` and ``ext_valid`` are low, and ring requests are
+answered with an error. The first sample word accepted after the reset is
+word 0 of sub-block 0, which has no pre-run. Configuration returns to its
+reset values.
+
+A ring reset alone drops the packet in flight and leaves every ``clk``
+register, and the streams, as they are. A core reset alone leaves the ring
+node running: a request in flight gets an error response.
+
+Outcomes where requests meet
+----------------------------
+
+* Two span reads of one frame-buffer bank never meet (opposite parity); a
+  write meeting a read waits in the queue.
+* A register write and a status event in the same cycle: the write wins.
+* An a-priori word and a due cycle of another slot cannot meet: due cycles are
+  unique.
+* A commit and a launch in the same cycle: the launch takes the new set.
