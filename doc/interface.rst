@@ -158,15 +158,19 @@ cycle: the write wins.
 Resets
 ------
 
-============ =========================================================== ==================
-reset        clears                                                      minimum length
-============ =========================================================== ==================
-rst_n        every ``clk`` register: configuration, status, counters, the 64 ``clk`` cycles
-             feeder, the engines, the stream pipelines and the core side  and 5 ``ring_clk``
-             of the ring handshake                                        cycles
-ring_rst_n   the ring node and its side of the handshake                  5 ``ring_clk``
-                                                                          cycles
-============ =========================================================== ==================
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - rst_n
+     - every ``clk`` register: configuration, status, counters, the feeder, the
+       engines, the stream pipelines and the core side of the ring handshake
+     - 64 ``clk`` cycles and 5 ``ring_clk`` cycles
+   * - ring_rst_n
+     - the ring node and its side of the handshake
+     - 5 ``ring_clk`` cycles
 
 Both resets assert and release synchronously to their own clock, two cycles
 after the pin. While the core is in reset no sample or a-priori word is

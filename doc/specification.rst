@@ -126,13 +126,13 @@ The sample stream is counted in accepted words from the end of the core
 reset, word n carrying symbols 8n to 8n+7. Sub-block j is words 28j to
 28j+27 (224 symbols). It is processed as a span of 256 steps:
 
-=========== ============ ============================================
-span steps  words        content
-=========== ============ ============================================
-0 to 15     28j-2, 28j-1 pre-run, the last 16 symbols of sub-block j-1
-16 to 239   28j to 28j+27 body
-240 to 255  28j+28, +29  post-run, the first 16 symbols of j+1
-=========== ============ ============================================
+=========== ============== ============================================
+span steps  words          content
+=========== ============== ============================================
+0 to 15     28j-2, 28j-1   pre-run, the last 16 symbols of sub-block j-1
+16 to 239   28j to 28j+27  body
+240 to 255  28j+28, 28j+29 post-run, the first 16 symbols of j+1
+=========== ============== ============================================
 
 Span region index i (0 to 31) names the i-th word of the span, so body word p
 is region index p+2.
@@ -241,17 +241,31 @@ for fakeram7_64x256 and ``sram_2p_128x64`` for fakeregfile_128x64). Both read
 synchronously: the data of an address taken at a clock edge is on the output
 after that edge.
 
-============= ============ ====== ==================================================
-where         wrapper      count  use
-============= ============ ====== ==================================================
-feeder        sram_sp_64x256 8    frame buffer, bank g for feeder lane g; thread h
-                                  uses words 32h to 32h+31, one span region
-engine        sram_sp_64x256 4    branch-input banks, one per lane and thread; word
-                                  ``(s mod 128) div 2`` holds steps s and s+1
-engine        sram_2p_128x64 2    forward-metric bank, one per lane, 64 words per
-                                  thread (two windows)
-engine        sram_2p_128x64 1    LLR reversal buffer, 32 words per lane and thread
-============= ============ ====== ==================================================
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - wrapper
+     - count
+     - use
+   * - feeder
+     - sram_sp_64x256
+     - 8
+     - frame buffer, bank g for feeder lane g; thread h uses words 32h to
+       32h+31, one span region
+   * - engine
+     - sram_sp_64x256
+     - 4
+     - branch-input banks, one per lane and thread; word ``(s mod 128) div 2``
+       holds steps s and s+1
+   * - engine
+     - sram_2p_128x64
+     - 2
+     - forward-metric bank, one per lane, 64 words per thread (two windows)
+   * - engine
+     - sram_2p_128x64
+     - 1
+     - LLR reversal buffer, 32 words per lane and thread
 
 Frame buffer
 ~~~~~~~~~~~~
