@@ -117,8 +117,15 @@ packets leave two ``ring_clk`` cycles after they arrive.
 The access crosses to the ``clk`` domain by a four-phase handshake. A response
 carries an error, and the access is not made, when the core is in reset at
 the request or enters reset before the access is made, and when the address
-is not mapped. After a core reset the ring node takes a new request only once
-the handshake has returned to idle.
+is not mapped. A core reset that comes after the access was made but before
+its acknowledge reaches the ring side can also turn the reply into an error;
+the register is reset in that case anyway. After a core reset the ring node
+takes a new request only once the handshake has returned to idle.
+
+Write and error responses carry data 0. A write to ID is ignored. Addresses
+0x0A to 0x0F and 0x14 to 0xFF are not mapped. A request for this node that
+arrives while an access is pending is dropped without a reply, and a request
+whose first word arrives in the last cycle of a ring reset is served.
 
 Registers
 ---------
