@@ -352,12 +352,12 @@ module engine_lane #(
     end
   end
 
-  metric_write_after_read: assert property (@(posedge clk) disable iff (!rst_n)
+  metric_write_after_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     metric_wen |-> !metric_unread[metric_waddr]);
-  metric_read_after_write: assert property (@(posedge clk) disable iff (!rst_n)
+  metric_read_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     metric_ren |-> metric_unread[metric_raddr]);
-  apriori_one_tap: assert property (@(posedge clk) disable iff (!rst_n) !(early_match && late_match));
-  apriori_same_thread: assert property (@(posedge clk) disable iff (!rst_n)
+  apriori_one_tap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(early_match && late_match));
+  apriori_same_thread: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     apriori_taken |-> (in_valid && in_thread == apriori_thread));
 
 endmodule

@@ -95,6 +95,6 @@ module extrinsic_sequencer #(
     at_most_one = count <= 1;
   endfunction
 
-  read_once: assert property (@(posedge clk) disable iff (!rst_n) at_most_one(read_request));
+  read_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) at_most_one(read_request));
 
 endmodule

@@ -258,24 +258,24 @@ module lane_schedule #(
   // FIXED ACCESS CYCLES
   // The threads' spans run on opposite parities, so no port below is ever asked for twice.
   for (genvar h = 0; h < 2; h++) begin : g_bank_check
-    bank_write_warmup: assert property (@(posedge clk) disable iff (!rst_n)
+    bank_write_warmup: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(bank_write_next[h] && warmup_read_next[h]));
-    bank_write_backward: assert property (@(posedge clk) disable iff (!rst_n)
+    bank_write_backward: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(bank_write_next[h] && backward_read_next[h]));
-    bank_warmup_backward: assert property (@(posedge clk) disable iff (!rst_n)
+    bank_warmup_backward: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(warmup_read_next[h] && backward_read_next[h]));
   end
 
-  metric_write_once: assert property (@(posedge clk) disable iff (!rst_n) !(&metric_write_next));
-  metric_read_once: assert property (@(posedge clk) disable iff (!rst_n) !(&metric_read_next));
-  forward_load_once: assert property (@(posedge clk) disable iff (!rst_n) !(&forward_load_next));
-  warmup_load_once: assert property (@(posedge clk) disable iff (!rst_n) !(&warmup_load_next));
-  backward_load_once: assert property (@(posedge clk) disable iff (!rst_n) !(&backward_load_next));
-  warmup_step_once: assert property (@(posedge clk) disable iff (!rst_n)
+  metric_write_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&metric_write_next));
+  metric_read_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&metric_read_next));
+  forward_load_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&forward_load_next));
+  warmup_load_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&warmup_load_next));
+  backward_load_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&backward_load_next));
+  warmup_step_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(|warmup_high_next && |warmup_low_next) && !(&warmup_high_next) && !(&warmup_low_next));
-  backward_step_once: assert property (@(posedge clk) disable iff (!rst_n)
+  backward_step_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(|backward_high_next && |backward_low_next) && !(&backward_high_next) && !(&backward_low_next));
-  reversal_write_once: assert property (@(posedge clk) disable iff (!rst_n) !(&reversal_write_next));
-  reversal_read_once: assert property (@(posedge clk) disable iff (!rst_n) !(&reversal_read_next));
+  reversal_write_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&reversal_write_next));
+  reversal_read_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&reversal_read_next));
 
 endmodule

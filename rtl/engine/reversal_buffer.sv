@@ -69,8 +69,8 @@ module reversal_buffer #(
     at_most_one = count <= 1;
   endfunction
 
-  write_once: assert property (@(posedge clk) disable iff (!rst_n) at_most_one(write_request));
-  write_after_read: assert property (@(posedge clk) disable iff (!rst_n) wen |-> !unread[waddr]);
-  read_after_write: assert property (@(posedge clk) disable iff (!rst_n) ren |-> unread[raddr]);
+  write_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) at_most_one(write_request));
+  write_after_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wen |-> !unread[waddr]);
+  read_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ren |-> unread[raddr]);
 
 endmodule

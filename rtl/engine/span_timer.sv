@@ -92,10 +92,10 @@ module span_timer (
 
   // SPAN SPACING
   // A lane-thread's spans start at least 512 cycles apart, so each counter is idle when reloaded.
-  front_free: assert property (@(posedge clk) disable iff (!rst_n) start |-> !front_active);
-  middle_free: assert property (@(posedge clk) disable iff (!rst_n)
+  front_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> !front_active);
+  middle_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (front_active && front_age == MIDDLE_FIRST - 10'd1) |-> !middle_active);
-  out_free: assert property (@(posedge clk) disable iff (!rst_n)
+  out_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (middle_active && middle_age == OUT_FIRST - 10'd1) |-> !out_active);
 
 endmodule
