@@ -150,7 +150,8 @@ The body is split into seven windows of 32 steps; window w covers span steps
   the LLR unit.
 
 The first sub-block after a core reset has no pre-run. A sub-block whose
-post-run has not been accepted by the launch timeout has no post-run.
+post-run has not been accepted by the deadline of the launch rule has no
+post-run.
 
 Slots
 -----
@@ -173,14 +174,20 @@ t(n) be the cycle in which sample word n is accepted and c(t) the feeder's
 frame count (0 in the first cycle after the feeder leaves reset, then
 incrementing modulo 16). Sub-block j is ready at::
 
-    R = t(28j+29) + 12        if word 28j+29 is accepted by t(28j+27) + 127
+    R = t(28j+29) + 12        if word 28j+29 is accepted by t(28j+27) + 116
     R = t(28j+27) + 128       otherwise (no post-run)
 
 and F is the first cycle with F >= R, c(F) = psi(k) and F >= F' + 512, where F'
 is the previous launch of the same slot. Step s of the span leaves the feeder
 in cycle F + 2s, so a slot starts at most one span every 512 cycles, and the
 two threads of a lane use alternate cycles. A sub-block whose body is not yet
-complete is not launched.
+complete is not launched. t(n) is the cycle in which ``smp_valid`` is high at
+the feeder's input, whose register captures the word at the end of it.
+
+The post-run deadline of t(28j+27) + 116 lets the feeder know which rule
+applies when it decides, 11 cycles before the launch. At the earliest timeout
+launch, t(28j+27) + 128, a word accepted at + 116 is already in the input
+register.
 
 Rate rule and dropped spans
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,7 +211,7 @@ at the engine's spine ports (one top register bank between the partitions).
 ===================================== =====================================
 event                                 cycle
 ===================================== =====================================
-frame-buffer read of region word i    F - 12 + 16i (i = 0 to 31)
+frame-buffer read of region word i    F - 8 + 16i (i = 0 to 31)
 step s at the feeder spine ports      F + 2s
 step s at the engine spine ports      E + 2s
 a-priori word m due at the block pins F + 28 + 16m (m = 0 to 27)
@@ -280,9 +287,11 @@ queue drains in the other cycles. The worst legal pattern (28 valid words and
 4 idle cycles) queues at most about 5 words.
 
 A region word is rewritten by the span 16 sub-blocks later. The read of region
-index 31 happens at F + 484 at the latest, and the rate rule puts the next
-write of that index at least 512 cycles after word 28j+29 was accepted, which
-is F + 485 or later because F <= t(28j+29) + 27.
+index 31 happens at F + 488. The rate rule accepts the next word for that index
+at least 512 cycles after word 28j+29, which is F + 485 or later because
+F <= t(28j+29) + 27, and a word reaches the bank no sooner than four cycles
+after it is accepted, so the write lands at F + 489 or later. A read wins a
+tie with a write.
 
 Branch-input banks
 ~~~~~~~~~~~~~~~~~~

@@ -85,13 +85,13 @@ package bcjr_model_pkg;
 
   // Ready cycle R of a sub-block from the acceptance cycles of its words 27 and 29
   function automatic int ready_cycle(int t_last, bit post_seen, int t_post);
-    if (post_seen && t_post <= t_last + 127)
+    if (post_seen && t_post <= t_last + 116)
       return t_post + 12;
     return t_last + 128;
   endfunction
 
   function automatic bit has_post_run(int t_last, bit post_seen, int t_post);
-    return post_seen && t_post <= t_last + 127;
+    return post_seen && t_post <= t_last + 116;
   endfunction
 
   // First cycle F >= R on the slot's phase and 512 cycles after the slot's previous launch;

@@ -1244,13 +1244,13 @@ module detector_tb;
     push_full_rate(18);
     wait_idle();
 
-    // word 29 of sub-block 5 arrives 127 cycles after its word 27 and still gives a post-run
+    // word 29 of sub-block 5 arrives 116 cycles after its word 27 and still gives a post-run
     push_valid(28);
-    push_idle(125);
+    push_idle(114);
     push_valid(28);
 
     // the same word of sub-block 6 arrives one cycle later, too late
-    push_idle(126);
+    push_idle(115);
     push_valid(2);
     push_full_rate(26 + 28 * 2 + 5, 2);
     wait_idle();
