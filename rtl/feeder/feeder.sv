@@ -26,14 +26,18 @@ module feeder (
   logic         rst_prev;
   logic         smp_valid_q;
   logic [255:0] smp_data_q;
+  logic [47:0]  taps_q;
+  logic [3:0]   scale_q;
 
-  // RESET AND SAMPLE INPUT
-  // The sample registers take the pins directly, without reset or enable.
+  // INPUT REGISTERS
+  // Every input pin goes straight into a register, without reset or enable.
   always_ff @(posedge clk) begin
     rst_q       <= rst_n;
     rst_prev    <= rst_q;
     smp_valid_q <= smp_valid;
     smp_data_q  <= smp_data;
+    taps_q      <= cfg_taps;
+    scale_q     <= cfg_scale;
   end
 
   // A word is accepted when the partition was out of reset in its pin cycle.
@@ -55,36 +59,25 @@ module feeder (
   logic [1:0] push_bank [2];
   logic [5:0] push_addr [2];
   logic       ready;
-  logic       ready_tentative;
   logic [3:0] ready_slot;
   logic       ready_no_pre;
   logic       ready_no_post;
   logic       ready_drop;
-  logic       post_hit;
-  logic       settle;
-  logic       deadline_arm;
-  logic [3:0] wait_slot;
 
   feeder_intake u_intake (
     .clk             (clk),
     .rst_n           (rst_q),
     .accept          (accept),
     .over_rate       (over_rate),
-    .rst_pin_ok      (rst_q),
     .push            (push),
     .push_pend       (push_pend),
     .push_bank       (push_bank),
     .push_addr       (push_addr),
     .ready           (ready),
-    .ready_tentative (ready_tentative),
     .ready_slot      (ready_slot),
     .ready_no_pre    (ready_no_pre),
     .ready_no_post   (ready_no_post),
-    .ready_drop      (ready_drop),
-    .post_hit        (post_hit),
-    .settle          (settle),
-    .deadline_arm    (deadline_arm),
-    .wait_slot_out   (wait_slot)
+    .ready_drop      (ready_drop)
   );
 
   // SCHEDULER
@@ -93,31 +86,22 @@ module feeder (
   logic       launch_no_pre;
   logic       launch_no_post;
   logic       launch_drop;
-  logic       kill;
-  logic [3:0] kill_slot;
-  logic       fired_tentative;
 
   feeder_scheduler #(
     .LEAD (LEAD)
   ) u_scheduler (
     .clk                  (clk),
     .rst_n                (rst_q),
-    .ready                (ready),
-    .ready_tentative      (ready_tentative),
-    .ready_slot           (ready_slot),
-    .ready_no_pre         (ready_no_pre),
-    .ready_no_post        (ready_no_post),
-    .ready_drop           (ready_drop),
-    .post_hit             (post_hit),
-    .settle               (settle),
-    .launch               (launch),
-    .launch_slot          (launch_slot),
-    .launch_no_pre        (launch_no_pre),
-    .launch_no_post       (launch_no_post),
-    .launch_drop          (launch_drop),
-    .kill                 (kill),
-    .kill_slot            (kill_slot),
-    .fired_tentative_wait (fired_tentative)
+    .ready          (ready),
+    .ready_slot     (ready_slot),
+    .ready_no_pre   (ready_no_pre),
+    .ready_no_post  (ready_no_post),
+    .ready_drop     (ready_drop),
+    .launch         (launch),
+    .launch_slot    (launch_slot),
+    .launch_no_pre  (launch_no_pre),
+    .launch_no_post (launch_no_post),
+    .launch_drop    (launch_drop)
   );
 
   // Slot k runs on lane g = 2e + l with e = k mod 4, l = (k div 4) mod 2, thread h = k div 8.
@@ -147,40 +131,27 @@ module feeder (
     start_drop    <= launch_drop;
   end
 
-  logic [7:0] kill_lane [2];
-  logic [7:0] arm_lane [2];
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      kill_lane[h] = '0;
-      arm_lane[h]  = '0;
-    end
-    kill_lane[kill_slot[3]][lane_of(kill_slot[2:0])] = kill;
-    arm_lane[wait_slot[3]][lane_of(wait_slot[2:0])]  = deadline_arm && fired_tentative;
-  end
-
   // TAP SETS
-  logic [15:0]  sums_we;
+  // The registered configuration in the cycle after the decision is the set as
+  // it was at the decision.
+  logic [7:0]   sums_we;
   logic [71:0]  sums;
-  logic [15:0]  energy_we;
+  logic [7:0]   energy_we;
   logic [143:0] energy;
-  logic [15:0]  scale_we;
-  logic [3:0]   scale;
+  logic [3:0]   energy_scale;
 
   feeder_tap_prep u_tap_prep (
-    .clk           (clk),
-    .rst_n         (rst_q),
-    .launch        (launch),
-    .launch_lane   (lane_of(launch_slot[2:0])),
-    .launch_thread (launch_slot[3]),
-    .cfg_taps      (cfg_taps),
-    .cfg_scale     (cfg_scale),
-    .sums_we       (sums_we),
-    .sums          (sums),
-    .energy_we     (energy_we),
-    .energy        (energy),
-    .scale_we      (scale_we),
-    .scale         (scale)
+    .clk          (clk),
+    .rst_n        (rst_q),
+    .start        (start),
+    .start_lane   (start_lane),
+    .taps         (taps_q),
+    .scale        (scale_q),
+    .sums_we      (sums_we),
+    .sums         (sums),
+    .energy_we    (energy_we),
+    .energy       (energy),
+    .energy_scale (energy_scale)
   );
 
   // WRITE QUEUE
@@ -230,19 +201,15 @@ module feeder (
       .start_no_pre  (start_no_pre),
       .start_no_post (start_no_post),
       .start_drop    (start_drop),
-      .kill          ({kill_lane[1][g], kill_lane[0][g]}),
-      .deadline_arm  ({arm_lane[1][g], arm_lane[0][g]}),
-      .smp_valid     (smp_valid),
       .bank_write    (bank_write[g]),
       .bus_addr      (bus_addr[g / 2 % 2]),
       .bus_data      (bus_data[g / 2 % 2]),
       .bank_read_soon (bank_read_soon[g]),
-      .sums_we       (sums_we[2 * g +: 2]),
+      .sums_we       (sums_we[g]),
       .sums          (sums),
-      .energy_we     (energy_we[2 * g +: 2]),
+      .energy_we     (energy_we[g]),
       .energy        (energy),
-      .scale_we      (scale_we[2 * g +: 2]),
-      .scale         (scale),
+      .scale         (energy_scale),
       .busy          (lane_busy[g]),
       .spine_valid   (spine_valid[g]),
       .spine_thread  (spine_thread[g]),
@@ -255,7 +222,6 @@ module feeder (
   end
 
   // STATUS
-  // The dropped pulse follows the launch by one cycle, once a tentative launch can no longer be cancelled.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       stat_over_rate <= 1'b0;

@@ -1,101 +1,78 @@
-// Branch-input former of one lane: 16 branch inputs per symbol, six register stages.
+// Branch-input former of one lane: 16 branch inputs per symbol from tap sums and energy terms.
 module feeder_former (
   input  logic         clk,             // gated clock, datapath only
-  input  logic [31:0]  symbol,          // rXI, rXQ, rYI, rYQ
-  input  logic [71:0]  sums,            // set of the symbol's thread, taken with the symbol
-  input  logic [143:0] energy,          // set of the thread in the product stage
-  input  logic [3:0]   scale,           // scale of the thread in the pair-sum stage
+  input  logic [31:0]  symbol,          // rXI, rXQ, rYI, rYQ of the step selected now
+  input  logic [71:0]  sums,            // set of the thread in the product stage
+  input  logic [143:0] energy,          // set of the thread in the metric stage
+  input  logic [3:0]   scale,           // with the energy terms
   input  logic         zero,            // send zeros for the step in the metric stage
   output logic [127:0] branch           // registered
 );
 
-  logic [31:0]  symbol_q;
-  logic [71:0]  sums_q;
-  logic [10:0]  part_high [8];
-  logic [10:0]  part_mid [8];
-  logic [10:0]  part_low [8];
-  logic [16:0]  product [8];
-  logic [17:0]  pair_sum [8];
-  logic [143:0] energy_q;
-  logic [3:0]   scale_q;
-  logic [15:0]  scale_select;   // one-hot scale in the metric stage
-  logic [18:0]  scale_range;    // bit b set when metric bit b must equal the sign
-  logic [19:0]  metric [16];
+  logic [31:0] symbol_q [4];   // the symbol waits for its thread's tap sums
+  logic [16:0] product [8];
 
-  // SYMBOL
+  // SYMBOL DELAY
   always_ff @(posedge clk) begin
-    symbol_q <= symbol;
-    sums_q   <= sums;
+    symbol_q[0] <= symbol;
+    for (int d = 1; d < 4; d++)
+      symbol_q[d] <= symbol_q[d - 1];
   end
 
-  // PRODUCTS, FIRST HALF
+  // PRODUCTS
   // Product m of polarization p: r times sums[4p + m], rI for m < 2, rQ otherwise.
-  // The 9-bit tap sum is split into a signed top part and two unsigned 3-bit parts.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       for (int m = 0; m < 4; m++) begin
-        logic signed [10:0] sample;
-        logic        [8:0]  tap_sum;
-        sample  = 11'(signed'(symbol_q[16 * p + 8 * (m / 2) +: 8]));
-        tap_sum = sums_q[9 * (4 * p + m) +: 9];
-        part_high[4 * p + m] <= 11'(sample * 11'(signed'(tap_sum[8:6])));
-        part_mid[4 * p + m]  <= 11'(sample * signed'(11'(tap_sum[5:3])));
-        part_low[4 * p + m]  <= 11'(sample * signed'(11'(tap_sum[2:0])));
+        logic signed [7:0] sample;
+        logic signed [8:0] tap_sum;
+        sample  = signed'(symbol_q[3][16 * p + 8 * (m / 2) +: 8]);
+        tap_sum = signed'(sums[9 * (4 * p + m) +: 9]);
+        product[4 * p + m] <= 17'(sample * tap_sum);
       end
     end
-  end
-
-  // PRODUCTS, SECOND HALF
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 8; m++)
-      product[m] <= (17'(signed'(part_high[m])) <<< 6) + (17'(signed'(part_mid[m])) <<< 3) +
-                    17'(signed'(part_low[m]));
-  end
-
-  // PAIR SUMS
-  // With P1 = r(h0 + h), P2 = r(h0 - h): S00 = P1I + P1Q, S01 = P1I - P2Q,
-  // S10 = P1Q - P2I, S11 = -P2I - P2Q.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      logic signed [17:0] p1i;
-      logic signed [17:0] p2i;
-      logic signed [17:0] p1q;
-      logic signed [17:0] p2q;
-      p1i = 18'(signed'(product[4 * p + 0]));
-      p2i = 18'(signed'(product[4 * p + 1]));
-      p1q = 18'(signed'(product[4 * p + 2]));
-      p2q = 18'(signed'(product[4 * p + 3]));
-      pair_sum[4 * p + 0] <= p1i + p1q;
-      pair_sum[4 * p + 1] <= p1i - p2q;
-      pair_sum[4 * p + 2] <= p1q - p2i;
-      pair_sum[4 * p + 3] <= -p2i - p2q;
-    end
-    energy_q <= energy;
-    scale_q  <= scale;
   end
 
   // METRICS
+  // With P1 = r(h0 + h) and P2 = r(h0 - h) the pair sums are S00 = P1I + P1Q,
+  // S01 = P1I - P2Q, S10 = P1Q - P2I and S11 = -P2I - P2Q. Then
   // mu(0, i, q) = 2 S(iq) - E(iq) and mu(1, ~i, ~q) = -2 S(iq) - E(iq).
-  always_ff @(posedge clk) begin
+  logic signed [19:0] metric [16];
+
+  always_comb begin
     for (int p = 0; p < 2; p++) begin
-      for (int x = 0; x < 4; x++) begin
-        logic signed [19:0] twice;
-        logic signed [19:0] term;
-        twice = 20'(signed'(pair_sum[4 * p + x])) <<< 1;
-        term  = signed'(20'(energy_q[18 * (4 * p + x) +: 18]));
-        metric[8 * p + x]           <= twice - term;
-        metric[8 * p + 4 + (3 - x)] <= -twice - term;
-      end
+      logic signed [19:0] p1i;
+      logic signed [19:0] p2i;
+      logic signed [19:0] p1q;
+      logic signed [19:0] p2q;
+      logic signed [19:0] term [4];
+      p1i = 20'(signed'(product[4 * p + 0])) <<< 1;
+      p2i = 20'(signed'(product[4 * p + 1])) <<< 1;
+      p1q = 20'(signed'(product[4 * p + 2])) <<< 1;
+      p2q = 20'(signed'(product[4 * p + 3])) <<< 1;
+      for (int x = 0; x < 4; x++)
+        term[x] = signed'(20'(energy[18 * (4 * p + x) +: 18]));
+      metric[8 * p + 0] = p1i + p1q - term[0];
+      metric[8 * p + 1] = p1i - p2q - term[1];
+      metric[8 * p + 2] = p1q - p2i - term[2];
+      metric[8 * p + 3] = -p2i - p2q - term[3];
+      metric[8 * p + 7] = -p1i - p1q - term[0];
+      metric[8 * p + 6] = p2q - p1i - term[1];
+      metric[8 * p + 5] = p2i - p1q - term[2];
+      metric[8 * p + 4] = p2i + p2q - term[3];
     end
-    for (int b = 0; b < 16; b++)
-      scale_select[b] <= scale_q == 4'(b);
-    for (int b = 0; b < 19; b++)
-      scale_range[b] <= 5'(b) >= 5'(scale_q) + 5'd7;
   end
 
   // SCALE AND SATURATE
   // The shifted value is in range when every metric bit from scale + 7 up equals
-  // the sign, so the range test needs no shifter.
+  // the sign, so the range test runs beside the shifter instead of after it.
+  logic [18:0] scale_range;
+
+  always_comb begin
+    for (int b = 0; b < 19; b++)
+      scale_range[b] = 5'(b) >= 5'(scale) + 5'd7;
+  end
+
   always_ff @(posedge clk) begin
     for (int n = 0; n < 16; n++) begin
       logic       sign;
@@ -103,9 +80,7 @@ module feeder_former (
       logic [7:0] window;
       sign    = metric[n][19];
       outside = ((metric[n][18:0] ^ {19{sign}}) & scale_range) != 19'd0;
-      window  = '0;
-      for (int b = 0; b < 16; b++)
-        window = window | (8'(signed'(metric[n]) >>> b) & {8{scale_select[b]}});
+      window  = 8'(metric[n] >>> scale);
       if (zero)
         branch[8 * n +: 8] <= '0;
       else if (outside)

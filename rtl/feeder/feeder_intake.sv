@@ -4,7 +4,6 @@ module feeder_intake (
   input  logic       rst_n,
   input  logic       accept,          // word in the input register is accepted
   input  logic       over_rate,       // and it breaks the rate rule
-  input  logic       rst_pin_ok,      // a word on the pins now would be accepted
 
   // write request for the word in the input register
   output logic       push,
@@ -12,17 +11,12 @@ module feeder_intake (
   output logic [1:0] push_bank [2],   // bank within the group: {g[2], g[0]}
   output logic [5:0] push_addr [2],
 
-  // sub-block events for the scheduler
-  output logic       ready,           // slot becomes pending
-  output logic       ready_tentative, // pending without post-run, may still change
+  // sub-block ready, may launch from this cycle on
+  output logic       ready,
   output logic [3:0] ready_slot,
   output logic       ready_no_pre,
   output logic       ready_no_post,
-  output logic       ready_drop,
-  output logic       post_hit,        // post-run completed in time for ready_slot
-  output logic       settle,          // no post-run came by the deadline
-  output logic       deadline_arm,    // a word on the pins now would be a post-run hit at the deadline
-  output logic [3:0] wait_slot_out
+  output logic       ready_drop
 );
 
   logic [4:0] position;      // position of the next word in its sub-block
@@ -40,7 +34,8 @@ module feeder_intake (
 
   logic       body_done;
   logic       post_word0;
-  logic       tentative_due;
+  logic       post_hit;
+  logic       timeout;
 
   // WORD POSITION
   always_ff @(posedge clk) begin
@@ -99,11 +94,13 @@ module feeder_intake (
   end
 
   // READY TRACKING
-  assign body_done     = accept && position == 5'd27;
-  assign post_word0    = accept && waiting && position == 5'd0;
-  assign post_hit      = accept && waiting && position == 5'd1;
-  assign tentative_due = waiting && age == 7'd115 && !post_hit;
-  assign settle        = waiting && age == 7'd127 && !post_hit;
+  // Age 116 is the acceptance of a word that was on the pins at t27 + 116, the
+  // last one that still counts as post-run, and also the earliest decision of a
+  // timeout launch, so both outcomes are known in the decision cycle.
+  assign body_done  = accept && position == 5'd27;
+  assign post_word0 = accept && waiting && position == 5'd0;
+  assign post_hit   = accept && waiting && position == 5'd1;
+  assign timeout    = waiting && age == 7'd116 && !post_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,7 +119,7 @@ module feeder_intake (
         wait_drop   <= block_drop || over_rate;
         post_drop   <= 1'b0;
       end else begin
-        if (post_hit || settle)
+        if (post_hit || timeout)
           waiting <= 1'b0;
         age <= age + 7'd1;
         if (post_word0)
@@ -131,18 +128,10 @@ module feeder_intake (
     end
   end
 
-  assign ready           = post_hit || tentative_due;
-  assign ready_tentative = !post_hit;
-  assign ready_slot      = wait_slot;
-  assign ready_no_pre    = wait_no_pre;
-  assign ready_no_post   = !post_hit;
-  assign ready_drop      = wait_drop || (post_hit && (post_drop || over_rate));
-  assign wait_slot_out   = wait_slot;
-
-  // DEADLINE ON THE PINS
-  // At age 126 a word arriving on the pins is accepted at the deadline; if it
-  // is the second post-run word it cancels a launch due in the next cycle.
-  assign deadline_arm = waiting && age == 7'd126 && rst_pin_ok &&
-                        (accept ? position == 5'd0 : position == 5'd1);
+  assign ready         = post_hit || timeout;
+  assign ready_slot    = wait_slot;
+  assign ready_no_pre  = wait_no_pre;
+  assign ready_no_post = !post_hit;
+  assign ready_drop    = wait_drop || (post_hit && (post_drop || over_rate));
 
 endmodule

@@ -11,23 +11,17 @@ module feeder_lane (
   input  logic         start_no_post,
   input  logic         start_drop,
 
-  // cancelled tentative launch
-  input  logic [1:0]   kill,            // per thread, this cycle
-  input  logic [1:0]   deadline_arm,    // per thread, cancel if a word is on the pins
-  input  logic         smp_valid,       // block pin
-
   // frame-buffer writes
   input  logic         bank_write,
   input  logic [5:0]   bus_addr,
   input  logic [255:0] bus_data,
   output logic         bank_read_soon,  // a read takes the bank two cycles later
 
-  // tap sets
-  input  logic [1:0]   sums_we,
+  // tap set of a launching slot
+  input  logic         sums_we,
   input  logic [71:0]  sums,
-  input  logic [1:0]   energy_we,
+  input  logic         energy_we,       // with the scale
   input  logic [143:0] energy,
-  input  logic [1:0]   scale_we,
   input  logic [3:0]   scale,
 
   output logic         busy,
@@ -57,7 +51,6 @@ module feeder_lane (
   logic [4:0]   seq_index [2];
   logic [1:0]   seq_load;
   logic [1:0]   seq_step;
-  logic [2:0]   seq_symbol [2];
   logic [1:0]   seq_first;
   logic [1:0]   seq_zero;
   logic [1:0]   seq_no_pre;
@@ -69,12 +62,13 @@ module feeder_lane (
   logic [255:0] bank_data;
   logic [255:0] word_buffer [2];
 
-  logic [71:0]  sums_set [2];
-  logic [143:0] energy_set [2];
-  logic [3:0]   scale_set [2];
+  logic [71:0]  sums_now;        // set of the thread whose turn it is, then the other
+  logic [71:0]  sums_next;
+  logic [147:0] energy_now;
+  logic [147:0] energy_next;
 
   tag_t         tag_select;
-  tag_t         tag [1:5];      // symbol, part, product, pair and metric stages
+  tag_t         tag [1:5];      // symbol delay, product and metric stages
   logic [31:0]  symbol;
 
   // SEQUENCERS
@@ -86,14 +80,12 @@ module feeder_lane (
       .start_no_pre  (start_no_pre),
       .start_no_post (start_no_post),
       .start_drop    (start_drop),
-      .kill          (kill[h]),
       .active        (seq_active[h]),
       .read_soon     (seq_read_soon[h]),
       .read          (seq_read[h]),
       .read_index    (seq_index[h]),
       .load          (seq_load[h]),
       .step          (seq_step[h]),
-      .step_symbol   (seq_symbol[h]),
       .step_first    (seq_first[h]),
       .step_zero     (seq_zero[h]),
       .span_no_pre   (seq_no_pre[h]),
@@ -126,42 +118,25 @@ module feeder_lane (
   );
 
   // WORD BUFFERS
+  // Each buffer moves down by half a symbol every cycle, so the thread's next
+  // symbol is in the low bits whenever its step comes up.
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++)
-      if (seq_load[h])
-        word_buffer[h] <= bank_data;
+      word_buffer[h] <= seq_load[h] ? bank_data : {16'd0, word_buffer[h][255:16]};
   end
 
   // TAP SETS
+  // The threads of a lane take turns every cycle, so each pair of registers
+  // swaps every cycle and a write replaces the set that is due two cycles later.
+  // The set therefore belongs to the thread by the parity of its write cycle.
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      if (sums_we[h])
-        sums_set[h] <= sums;
-      if (energy_we[h])
-        energy_set[h] <= energy;
-      if (scale_we[h])
-        scale_set[h] <= scale;
-    end
+    sums_now    <= sums_next;
+    sums_next   <= sums_we ? sums : sums_now;
+    energy_now  <= energy_next;
+    energy_next <= energy_we ? {scale, energy} : energy_now;
   end
 
   // STEP SELECT
-  logic [31:0] thread_symbol [2];
-
-  always_comb begin
-    for (int t = 0; t < 2; t++) begin
-      case (seq_symbol[t])
-        3'd0:    thread_symbol[t] = word_buffer[t][31:0];
-        3'd1:    thread_symbol[t] = word_buffer[t][63:32];
-        3'd2:    thread_symbol[t] = word_buffer[t][95:64];
-        3'd3:    thread_symbol[t] = word_buffer[t][127:96];
-        3'd4:    thread_symbol[t] = word_buffer[t][159:128];
-        3'd5:    thread_symbol[t] = word_buffer[t][191:160];
-        3'd6:    thread_symbol[t] = word_buffer[t][223:192];
-        default: thread_symbol[t] = word_buffer[t][255:224];
-      endcase
-    end
-  end
-
   always_comb begin
     logic h;
     h = seq_step[1];
@@ -172,22 +147,18 @@ module feeder_lane (
     tag_select.no_pre  = seq_no_pre[h];
     tag_select.no_post = seq_no_post[h];
     tag_select.drop    = seq_drop[h];
-    symbol             = h ? thread_symbol[1] : thread_symbol[0];
+    symbol             = h ? word_buffer[1][31:0] : word_buffer[0][31:0];
   end
 
   // TAG PIPELINE
-  // A cancelled launch clears every step of its thread still in flight.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 1; s < 6; s++)
         tag[s] <= '0;
     end else begin
       tag[1] <= tag_select;
-      tag[1].valid <= tag_select.valid && !kill[tag_select.thread];
-      for (int s = 2; s < 6; s++) begin
-        tag[s]       <= tag[s - 1];
-        tag[s].valid <= tag[s - 1].valid && !kill[tag[s - 1].thread];
-      end
+      for (int s = 2; s < 6; s++)
+        tag[s] <= tag[s - 1];
     end
   end
 
@@ -195,20 +166,17 @@ module feeder_lane (
   feeder_former u_former (
     .clk    (former_clk),
     .symbol (symbol),
-    .sums   (sums_set[tag_select.thread]),
-    .energy (energy_set[tag[3].thread]),
-    .scale  (scale_set[tag[3].thread]),
+    .sums   (sums_now),
+    .energy (energy_now[143:0]),
+    .scale  (energy_now[147:144]),
     .zero   (tag[5].zero),
     .branch (spine_data)
   );
 
   // SPINE REGISTERS
-  // The pin term cancels step 0 of a tentative launch whose deadline word is
-  // arriving now; it is one gate from smp_valid.
   logic send;
 
-  assign send = tag[5].valid && !kill[tag[5].thread] &&
-                !(smp_valid && deadline_arm[tag[5].thread]);
+  assign send = tag[5].valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,13 +199,13 @@ module feeder_lane (
   assign busy = seq_active != 2'b00 || tag[1].valid || tag[2].valid || tag[3].valid ||
                 tag[4].valid || tag[5].valid;
 
+  // CHECKS
   // Reads of the two threads never meet, and a read never meets a queued write.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      read_collision: assert (!(seq_read_soon[0] && seq_read_soon[1]));
-      step_collision: assert (!(seq_step[0] && seq_step[1]));
-      write_collision: assert (!(read_q && bank_write));
-    end
-  end
+  read_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(seq_read_soon[0] && seq_read_soon[1]));
+  step_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(seq_step[0] && seq_step[1]));
+  write_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(read_q && bank_write));
 
 endmodule

@@ -5,27 +5,19 @@ module feeder_scheduler #(
   input  logic       clk,
   input  logic       rst_n,
 
-  // sub-block events
+  // sub-block ready, may launch from this cycle on
   input  logic       ready,
-  input  logic       ready_tentative,
   input  logic [3:0] ready_slot,
   input  logic       ready_no_pre,
   input  logic       ready_no_post,
   input  logic       ready_drop,
-  input  logic       post_hit,
-  input  logic       settle,
 
   // launch decision, this cycle
   output logic       launch,
   output logic [3:0] launch_slot,
   output logic       launch_no_pre,
   output logic       launch_no_post,
-  output logic       launch_drop,
-
-  // cancelled tentative launch, this cycle
-  output logic       kill,
-  output logic [3:0] kill_slot,
-  output logic       fired_tentative_wait   // the waiting slot has a tentative launch in flight
+  output logic       launch_drop
 );
 
   logic [3:0]  lead_phase;     // frame count LEAD cycles ahead
@@ -33,12 +25,10 @@ module feeder_scheduler #(
   logic [15:0] pend_no_pre;
   logic [15:0] pend_no_post;
   logic [15:0] pend_drop;
-  logic [15:0] pend_tentative;
-  logic [15:0] fired_tentative;
   logic [4:0]  gap [16];       // frames left before the slot may launch again
 
   logic [3:0]  candidate;
-  logic        hit_now;
+  logic        ready_now;
 
   // CANDIDATE SLOT
   // psi = 4e + 2l + h and k = e + 4l + 8h, so the slot is a bit permutation of the phase.
@@ -52,57 +42,37 @@ module feeder_scheduler #(
   assign candidate = {lead_phase[0], lead_phase[1], lead_phase[3:2]};
 
   // LAUNCH
-  // A post-run completed in this cycle makes the slot ready LEAD cycles later,
-  // which is this decision, so it bypasses the pending state.
-  assign hit_now        = post_hit && ready_slot == candidate;
-  assign launch         = (pending[candidate] || hit_now) && gap[candidate] == 5'd0;
+  // A slot that becomes ready in this cycle may already launch LEAD cycles
+  // later, so the event bypasses the pending state.
+  assign ready_now      = ready && ready_slot == candidate;
+  assign launch         = (pending[candidate] || ready_now) && gap[candidate] == 5'd0;
   assign launch_slot    = candidate;
-  assign launch_no_pre  = hit_now ? ready_no_pre : pend_no_pre[candidate];
-  assign launch_no_post = hit_now ? ready_no_post : pend_no_post[candidate];
-  assign launch_drop    = hit_now ? ready_drop : pend_drop[candidate];
-
-  assign kill                 = post_hit && fired_tentative[ready_slot];
-  assign kill_slot            = ready_slot;
-  assign fired_tentative_wait = fired_tentative[ready_slot];
+  assign launch_no_pre  = ready_now ? ready_no_pre : pend_no_pre[candidate];
+  assign launch_no_post = ready_now ? ready_no_post : pend_no_post[candidate];
+  assign launch_drop    = ready_now ? ready_drop : pend_drop[candidate];
 
   // SLOT STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending         <= '0;
-      pend_no_pre     <= '0;
-      pend_no_post    <= '0;
-      pend_drop       <= '0;
-      pend_tentative  <= '0;
-      fired_tentative <= '0;
+      pending      <= '0;
+      pend_no_pre  <= '0;
+      pend_no_post <= '0;
+      pend_drop    <= '0;
       for (int k = 0; k < 16; k++)
         gap[k] <= '0;
     end else begin
       if (launch) begin
-        pending[candidate]         <= 1'b0;
-        gap[candidate]             <= 5'd31;
-        fired_tentative[candidate] <= pend_tentative[candidate] && !hit_now;
-        pend_tentative[candidate]  <= 1'b0;
+        pending[candidate] <= 1'b0;
+        gap[candidate]     <= 5'd31;
       end else if (gap[candidate] != 5'd0) begin
         gap[candidate] <= gap[candidate] - 5'd1;
       end
 
-      // A second ready of a slot that has not launched yet overwrites it.
-      if (ready && !(launch && hit_now)) begin
-        pending[ready_slot]        <= 1'b1;
-        pend_no_pre[ready_slot]    <= ready_no_pre;
-        pend_no_post[ready_slot]   <= ready_no_post;
-        pend_drop[ready_slot]      <= ready_drop;
-        pend_tentative[ready_slot] <= ready_tentative;
-      end
-
-      if (kill) begin
-        gap[ready_slot]             <= 5'd0;
-        fired_tentative[ready_slot] <= 1'b0;
-      end
-
-      if (settle) begin
-        fired_tentative[ready_slot] <= 1'b0;
-        pend_tentative[ready_slot]  <= 1'b0;
+      if (ready && !(launch && ready_now)) begin
+        pending[ready_slot]      <= 1'b1;
+        pend_no_pre[ready_slot]  <= ready_no_pre;
+        pend_no_post[ready_slot] <= ready_no_post;
+        pend_drop[ready_slot]    <= ready_drop;
       end
     end
   end

@@ -6,7 +6,6 @@ module feeder_sequencer (
   input  logic       start_no_pre,
   input  logic       start_no_post,
   input  logic       start_drop,
-  input  logic       kill,         // drop the span at the next edge
 
   output logic       active,
   output logic       read_soon,    // a frame-buffer read follows in the next cycle
@@ -14,7 +13,6 @@ module feeder_sequencer (
   output logic [4:0] read_index,
   output logic       load,         // read data is on the bank output
   output logic       step,         // a step symbol is selected this cycle
-  output logic [2:0] step_symbol,
   output logic       step_first,
   output logic       step_zero,
   output logic       span_no_pre,
@@ -45,7 +43,7 @@ module feeder_sequencer (
                       needed(5'(read_count[8:4] + 5'd1), read_no_pre, read_no_post, read_drop));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || kill) begin
+    if (!rst_n) begin
       read_active <= 1'b0;
       read_count  <= '0;
       read        <= 1'b0;
@@ -81,7 +79,7 @@ module feeder_sequencer (
   // Runs 3 cycles behind the read part so the next span of the slot can start
   // its reads while the last step of this one is still selected.
   always_ff @(posedge clk) begin
-    if (!rst_n || kill) begin
+    if (!rst_n) begin
       step_active <= 1'b0;
       step_count  <= '0;
     end else if (start_delay[2]) begin
@@ -103,7 +101,6 @@ module feeder_sequencer (
   end
 
   assign step        = step_active && !step_count[0];
-  assign step_symbol = step_count[3:1];
   assign step_first  = step_count == 9'd0;
   assign step_zero   = span_drop || (span_no_pre && step_count[8:1] < 8'd16) ||
                        (span_no_post && step_count[8:1] >= 8'd240);

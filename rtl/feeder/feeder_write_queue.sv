@@ -13,7 +13,7 @@ module feeder_write_queue (
 
   output logic [7:0]   bank_write,       // registered: bank g writes this cycle
   output logic [5:0]   bus_addr [2],     // registered, per group
-  output logic [255:0] bus_data [2]      // registered, per group
+  output logic [255:0] bus_data [2]      // per group, from the granted entry
 );
 
   logic [255:0] entry_data [8];
@@ -102,10 +102,11 @@ module feeder_write_queue (
   end
 
   // WRITE BUSES
-  // The grant is registered and the data selected in the next cycle, so a bus
-  // write reaches its bank two cycles after the grant.
+  // The grant is registered twice, so a bus write reaches its bank two cycles
+  // after the grant.
   logic [1:0] grant_valid_q;
   logic [7:0] grant_q [2];
+  logic [7:0] grant_q2 [2];
   logic [2:0] grant_bank_q [2];
 
   always_ff @(posedge clk) begin
@@ -122,31 +123,37 @@ module feeder_write_queue (
   always_ff @(posedge clk) begin
     for (int grp = 0; grp < 2; grp++) begin
       grant_q[grp]      <= grant[grp];
+      grant_q2[grp]     <= grant_q[grp];
       grant_bank_q[grp] <= grant_bank[grp];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int grp = 0; grp < 2; grp++) begin
-      logic [5:0]   addr;
-      logic [255:0] data;
+      logic [5:0] addr;
       addr = '0;
-      data = '0;
-      for (int e = 0; e < 8; e++) begin
+      for (int e = 0; e < 8; e++)
         addr = addr | (entry_addr[e][grp] & {6{grant_q[grp][e]}});
-        data = data | (entry_data[e] & {256{grant_q[grp][e]}});
-      end
-      if (grant_valid_q[grp]) begin
+      if (grant_valid_q[grp])
         bus_addr[grp] <= addr;
-        bus_data[grp] <= data;
-      end
     end
   end
 
-  // A full queue must never take another word; the rate rule keeps it at about five.
-  always_ff @(posedge clk) begin
-    if (rst_n)
-      queue_overflow: assert (!(push && count == 4'd8 && retire == 2'b00));
+  // The data is taken from the entry itself in the write cycle. The entry has
+  // retired by then, but only a push into a full queue could overwrite it.
+  always_comb begin
+    for (int grp = 0; grp < 2; grp++) begin
+      bus_data[grp] = '0;
+      for (int e = 0; e < 8; e++)
+        bus_data[grp] = bus_data[grp] | (entry_data[e] & {256{grant_q2[grp][e]}});
+    end
   end
+
+  // CHECKS
+  // A full queue must never take another word, not even into an entry that
+  // retires in the same cycle, whose data may still be on a write bus. The rate
+  // rule keeps the queue at about five words.
+  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(push && count == 4'd8));
 
 endmodule
