@@ -1,0 +1,181 @@
+# Targets (LEVEL is detector, feeder or engine)
+#   make synth-LEVEL      synthesis at the slow corner: build/LEVEL/synth/synth.v
+#   make floorplan-LEVEL  outline, macros, taps, power grid, pins and scan flops
+#   make place-LEVEL      placement with scan stitching and repair: build/LEVEL/place/placed.def
+#   make views-LEVEL      abstract LEF and slow and fast timing views of a partition
+#   make check-LEVEL      floorplan, pin, macro, scan and layer check of the placed DEF
+#   make image-LEVEL      picture of the placed layout: build/LEVEL/place/LEVEL.png
+#   make signoff-LEVEL    sign-off lock, design and bench checks
+#   make early-LEVEL      sign-off constraint and tap checks on the placed DEF
+#   make check-cases      the floorplan check must reject each bad case in tests/cases
+#   make ci               all of the above for every level, in build order
+#   make clean-LEVEL
+#
+# Each stage keeps a sum of its inputs beside its results and runs again only when that
+# sum changes, so an edit reruns the stage it touches and those after it.
+
+LEVELS   := feeder engine detector
+THREADS  := 4
+BUILD    := build
+PYTHON   := python3
+
+include tools/tools.mk
+
+# KIT
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+VT_FLAVORS   := LVT RVT SLVT
+lib_set       = $(foreach vt,$(VT_FLAVORS),\
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS    := $(call lib_set,SS)
+FAST_LIBS    := $(call lib_set,FF)
+TYPICAL_LIBS := $(call lib_set,TT)
+MACRO_LIBS   := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS   := $(LEF_DIR)/fakeram7_64x256.lef $(LEF_DIR)/fakeregfile_128x64.lef
+
+# Flops with Q only (DFFHQx4), falling-edge and asynchronous flops have no scan twin in the kit.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+
+export THREADS TECH_LEF PLATFORM_DIR
+export CELL_LEFS  := $(CELL_LEFS)
+export MACRO_LEFS := $(MACRO_LEFS)
+export SLOW_LIBS  := $(SLOW_LIBS)
+export MACRO_LIBS := $(MACRO_LIBS)
+export DONT_USE   := $(DONT_USE)
+
+# LEVELS
+engine_TOP        := engine
+engine_RTL        := $(wildcard rtl/common/*.sv) $(wildcard rtl/engine/*.sv)
+engine_BOXES      :=
+
+feeder_TOP        := feeder
+feeder_RTL        := $(wildcard rtl/common/*.sv) $(wildcard rtl/feeder/*.sv)
+feeder_BOXES      :=
+
+# The top is built with the partitions as black boxes: only their port declarations are read.
+detector_TOP      := detector
+detector_RTL      := $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) rtl/feeder/feeder.sv rtl/engine/engine.sv
+detector_BOXES    := feeder engine
+detector_BLOCKS   := feeder engine
+
+SYNTH_EFFORT      := medium
+SYNTH_LEAK_PRICE  := 0.04
+MAX_SLVT_SHARE    := 35
+CORNERS           := slow typical fast
+slow_LIBS         := $(SLOW_LIBS)
+typical_LIBS      := $(TYPICAL_LIBS)
+fast_LIBS         := $(FAST_LIBS)
+
+# CONTENT STAMPS
+# $(1): files whose content counts, $(2): settings text that counts.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE ci check-cases $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
+        views-$(level) check-$(level) image-$(level) signoff-$(level) early-$(level) clean-$(level))
+FORCE:
+
+define level_rules
+$(1)_SDC   := constraints/$(1)_func.sdc
+$(1)_FLOW  := LEVEL=$(1) TOP=$$($(1)_TOP) FLOW_SETTINGS=flow/settings/$(1).json SDC=$$($(1)_SDC) \
+              BLOCK_LEFS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef)" \
+              BLOCK_LIBS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_slow.lib)"
+
+synth-$(1): $(BUILD)/$(1)/synth/synth.v
+floorplan-$(1): $(BUILD)/$(1)/floorplan/floorplan.odb
+place-$(1): $(BUILD)/$(1)/place/placed.def
+
+# SYNTHESIS
+$(BUILD)/$(1)/synth/inputs.sum: $$($(1)_SDC) FORCE
+	@for file in $$($(1)_RTL); do test -f $$$$file || { echo "missing RTL: $$$$file"; exit 1; }; done
+	$$(call stamp,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl,$$($(1)_TOP) $$($(1)_BOXES) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(DONT_USE) $(SLOW_LIBS) $(MACRO_LIBS))
+
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sum
+	@echo "synthesis of $(1)"
+	@rm -rf $$(@D)/stages
+	@SYNTH_TOP=$$($(1)_TOP) SYNTH_DIR=$$(@D) SYNTH_FILES="$$($(1)_RTL)" SYNTH_BLACKBOXES="$$($(1)_BOXES)" \
+	SYNTH_SDC=$$($(1)_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	  $$(call SYNTH_RUN,$$(@D)) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	@$(PYTHON) scripts/cell_counts.py --max-slvt $(MAX_SLVT_SHARE) $$(@D)/cells.rpt > $$(@D)/counts.rpt || \
+	  { cat $$(@D)/counts.rpt; rm $$@; exit 1; }
+	@cat $$(@D)/counts.rpt
+
+# FLOORPLAN
+$(BUILD)/$(1)/floorplan/inputs.sum: $(BUILD)/$(1)/synth/synth.v $$(foreach block,$$($(1)_BLOCKS),views-$$(block)) FORCE
+	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/regions.tcl \
+	  flow/grid.tcl flow/pins.tcl flow/scan_swap.tcl $$(foreach block,$$($(1)_BLOCKS),$$(wildcard $(BUILD)/$$(block)/views/*)),$(CELL_LEFS) $(MACRO_LEFS))
+
+$(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sum
+	@echo "floorplan of $(1)"
+	@$$($(1)_FLOW) WORK_DIR=$$(@D) NETLIST=$(BUILD)/$(1)/synth/synth.v \
+	  $(PNR_RUN) flow/floorplan.tcl > $$(@D)/floorplan.log 2>&1 || { tail -20 $$(@D)/floorplan.log; exit 1; }
+	@cat $$(@D)/floorplan.rpt
+
+# PLACEMENT
+$(BUILD)/$(1)/place/inputs.sum: $(BUILD)/$(1)/floorplan/floorplan.odb FORCE
+	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl,)
+
+$(BUILD)/$(1)/place/placed.def: $(BUILD)/$(1)/place/inputs.sum
+	@echo "placement of $(1)"
+	@$$($(1)_FLOW) WORK_DIR=$$(@D) FLOORPLAN=$(BUILD)/$(1)/floorplan/floorplan.odb \
+	  $(PNR_RUN) flow/place.tcl > $$(@D)/place.log 2>&1 || { tail -20 $$(@D)/place.log; exit 1; }
+	@cat $$(@D)/scan.rpt
+	@head -2 $$(@D)/timing.rpt
+
+# VIEWS
+views-$(1): $(BUILD)/$(1)/views/$(1).lef
+
+$(BUILD)/$(1)/views/inputs.sum: $(BUILD)/$(1)/place/placed.def FORCE
+	$$(call stamp,$$< flow/setup.tcl flow/views.tcl $$($(1)_SDC),$(CORNERS))
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sum
+	@echo "views of $(1)"
+	@$$(foreach corner,$(CORNERS),$$($(1)_FLOW) WORK_DIR=$$(@D) PLACED=$(BUILD)/$(1)/place/placed.odb CORNER=$$(corner) \
+	  CORNER_LIBS="$$($$(corner)_LIBS)" \
+	  $(PNR_RUN) flow/views.tcl > $$(@D)/views_$$(corner).log 2>&1 || { tail -20 $$(@D)/views_$$(corner).log; exit 1; };)
+
+# CHECKS AND PICTURES
+check-$(1): $(BUILD)/$(1)/place/placed.def
+	@$(PYTHON) scripts/check_floorplan.py --def $$< --settings flow/settings/$(1).json \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef)
+
+image-$(1): $(BUILD)/$(1)/place/placed.def
+	@BLOCK_LEFS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef)" DEF=$$< \
+	IMAGE=$(BUILD)/$(1)/place/$(1).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/image.tcl > $(BUILD)/$(1)/place/image.log 2>&1
+
+signoff-$(1):
+	signoff run -j $(THREADS) signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff_ci/$(1)
+
+early-$(1): $(BUILD)/$(1)/place/placed.def
+	signoff run -j $(THREADS) signoff/$(1).toml --early $$< --out $(BUILD)/$(1)/early
+
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# CHECK CASES
+check-cases:
+	$(PYTHON) tests/cases/make_bad_cases.py $(BUILD)/check_cases
+	$(PYTHON) tests/cases/run_cases.py $(BUILD)/check_cases --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# CI
+ci:
+	$(TOOL_VERSIONS)
+	$(MAKE) check-cases
+	$(foreach level,$(LEVELS),$(MAKE) signoff-$(level) &&) true
+	$(foreach level,$(LEVELS),$(MAKE) place-$(level) check-$(level) image-$(level) early-$(level) &&) true

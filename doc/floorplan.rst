@@ -1,0 +1,182 @@
+Floorplan
+=========
+
+The detector is laid out in three levels. The feeder and the four engines are
+hardened partitions that stand in one row, west to east, with 10 um channels between
+them. The top places them and fills the corridors north and south of the row with
+its own logic. Each partition's outline is sized from its synthesized cells at 66%
+utilization, counted as cells, taps and macros over the core. The top's outline
+follows from the row.
+
+Partition outlines
+------------------
+
+We size a partition's core from four areas:
+
+* A_cells, the standard cells of the first synthesis (flops still without scan);
+* the growth g that placement adds to them: the swap to scan flops and the buffers
+  and sizing of repair;
+* A_hold, the hold buffers that the SRAM inputs will take after the clock tree,
+  about five for each input that logic drives (tied inputs need none), counted at
+  the area of a BUFx2;
+* A_macros, the SRAMs at their LEF size.
+
+The taps take a share t of the core, which we measure on a trial floorplan of the
+first estimate. The core area is then::
+
+    A_core = (A_cells * (1 + g) + A_hold + A_macros) / (0.66 - t)
+
+and the aspect ratio gives width and height, snapped to the site (0.054 um) and the
+row (0.27 um). The die adds 1.08 um on each side for the pins.
+
+We measured g on the engine. The scan swap added 10.7% to the cell area and the
+placement's repair about 2%, so g is 0.13. With g at the 0.10 first planned, the
+placed engine came to 67.1%. The feeder, with the same g, placed at 66.6%.
+
+================================ ==================== ====================
+figure                           engine               feeder
+================================ ==================== ====================
+instances after synthesis        52,045               76,787
+registers                        10,837               15,686
+A_cells                          7,369.4 um2          10,924.6 um2
+A_cells * (1 + g)                8,327.4 um2          12,344.8 um2
+SRAM inputs driven by logic      1,280                2,112
+A_hold                           466.6 um2            769.8 um2
+A_macros                         7,067.1 um2          12,448.8 um2
+t                                0.3%                 0.3%
+aspect (height over width)       1.5                  2.0
+core                             126.90 x 190.35 um   139.48 x 278.91 um
+die                              129.06 x 192.51 um   141.64 x 281.07 um
+utilization after placement      66.1%                66.6%
+================================ ==================== ====================
+
+Utilization after placement includes A_hold, since those buffers are not in the
+placed database yet. The feeder has nearly twice the 40,000 instances of the first
+estimate, so its outline is about 20% wider and taller than planned.
+
+Top outline
+-----------
+
+The top's core is as wide as the row of partitions with a 5 um margin at each end,
+and its height is 0.625 of the width (1.6:1). With the partitions above that is a
+core of 707.89 x 442.26 um (die 712.21 x 446.58 um). The partitions share one south
+edge, and the tallest (the feeder) is centred in the height, so the south corridor
+is 81 um high and the north corridor 81 um above the feeder and 169 um above the
+engines. The top's own cells (11,132 instances, 1,822 um2, synthesized with the
+partitions as black boxes) need little of that. Placement adds about 7,000 buffers,
+most of them repeaters on the spine and the a-priori and extrinsic buses.
+
+Macro placement
+---------------
+
+Macros are found by master name and instance path, and each is placed by a rule of
+the level's settings. Their pins are all on one edge (M4), west when unturned, so
+every macro turns that edge towards the logic.
+
+* Engine: lane 0 owns the west half and lane 1 the east half. Each lane's two
+  branch-input banks stand along its outer edge, centred in the height, and its
+  forward-metric bank above them on the same edge. The west column is mirrored
+  (MY) so that its pins face east. The reversal buffer is centred on the north edge,
+  pins facing the logic of lane 0.
+* Feeder: banks 0 to 3 form the west column (mirrored) and banks 4 to 7 the east
+  column, with the logic column between them.
+* Top: the five partitions unturned, in one row.
+
+At the top, each engine's spine register bank is held in the south corridor under
+that engine by an inclusive region as wide as the engine.
+
+Rows are cut 2 um around each macro. A soft blockage 6 um deep keeps global
+placement out of the strip in front of each pin edge, so that repair and the hold
+buffers find room next to the pins.
+
+Pins
+----
+
+========== ======== ============================================== =========
+level      edge     ports                                          layer
+========== ======== ============================================== =========
+engine     south    ``clk``, ``rst_n``, ``spine_*``, ``scan_*``     M5
+engine     north    ``apr_*``, ``ext_*``, ``stat_*``                M5
+feeder     west     ``smp_*``                                      M6
+feeder     south    ``clk``, ``rst_n``, ``spine_*``, ``scan_*``     M5
+feeder     north    ``cfg_*``, ``stat_*``                          M5
+detector   west     ``smp_*``                                      M4
+detector   east     ``apr_*``, ``ext_*`` (upper half)               M4
+detector   south    clocks, resets, ring, ``scan_*``, ``test_mode`` M5
+========== ======== ============================================== =========
+
+Each side takes its ports in name order, spread evenly along its stretch of the
+edge. At the top, each partition's scan inputs and outputs sit on the south edge under
+that partition, and the clocks, resets, ring ports and the top's own chains between
+the feeder and engine 0. The feeder's samples use M6 because the west column of banks
+blocks M1 to M4 behind most of that edge.
+
+Power grid
+----------
+
+The partitions use M1 and M2 rails, M5 straps 0.12 um wide and M6 straps 0.288 um
+wide, both at a 5.4 um pitch, with the supply pins on the M6 straps. The SRAMs'
+horizontal M4 supply bars join the M5 straps that cross them. The top adds M7
+straps 0.544 um wide at a 10.8 um pitch over the whole block, partitions included,
+and joins them to the M6 straps with a via cut pitch of 0.34 by 0.08 um, because the
+default arrays break the V6 spacing rule.
+
+Scan
+----
+
+After the floorplan every flop (``DFFHQN``) is swapped for the scan flop of the same
+drive and threshold (``SDFH``), with SE on ``scan_en`` and SI open. After global
+placement the flops are grouped by the clock port that they trace back to and split
+west to east into the chains of that clock. Each chain is ordered as a loop, north
+through the west half of its flops and south through the east half, back and forth
+across bands of four rows, and the loop is opened where it passes closest to the
+chain's scan pins. Each partition has two chains on ``clk``, and the top has one on
+``clk`` (``scan_in[10]``) and one on ``ring_clk`` (``scan_in[11]``). A chain never
+ends on a synchronizer's first stage. Placement repair builds the buffer tree on
+``scan_en`` (623 buffers in the engine). The SDFH has only QN, so the data inverts at
+each flop of a chain. No lockup latches are inserted yet, although flops behind the
+clock gates share chains with ungated ones.
+
+Placement
+---------
+
+Placement is timing-driven at 741 ps with the slow libraries and ideal clocks, then
+repaired for slew, capacitance and setup and legalized. Signals route on M2 to M6 in
+the partitions and M2 to M7 at the top.
+
+======== ========== ========= ======= ==========================================
+level    cells      WNS       TNS     note
+======== ========== ========= ======= ==========================================
+feeder   86,744     +32.6 ps  0       scan flops and clock gates in
+engine   57,197     +19.8 ps  0       scan flops and clock gates in
+detector 41,224     +41.8 ps  0       partitions by their placed timing views
+======== ========== ========= ======= ==========================================
+
+Cells count every placed instance but the macros, taps included (23,031 at the top).
+Clocks are ideal, so these figures leave out skew and the clock tree's latency, and
+the top times the partitions by views written from their placed, not routed,
+databases. The longest top paths are the spine hops from the feeder to the banks
+under engines 2 and 3 and the a-priori announcements to the east pins. With an
+earlier feeder, whose spine outputs left it 208 ps after the clock, the hop to
+engine 3 missed by 81 ps, so these paths need watching as the partitions change.
+
+Checks
+------
+
+``make check-LEVEL`` reads the placed DEF and the level's settings and fails unless
+all of these hold:
+
+* utilization, with the hold allowance, within one point of 66% (partitions);
+* no cell within 2 um of a macro, macros fixed, inside the core and apart;
+* each macro on its edge, its pin edge facing at least 20 um of core (the top's
+  partitions unturned);
+* each spine bank of the top inside the corridor under its engine;
+* each signal pin on its edge, its stretch of the edge and its layer;
+* no flop without scan, each scan flop in exactly one chain from its ``scan_in``
+  to its ``scan_out``, all flops of a chain on the chain's clock, SE driven from
+  ``scan_en``, chains of one clock balanced;
+* supply pins on the grid's pin layer, no grid wire above M6 (M7 at the top), no
+  signal pin or wire above the top routing layer.
+
+``make check-cases`` runs the check on a small generated DEF that must pass and on
+eight broken copies of it, each of which must fail on its own check.
