@@ -1414,6 +1414,13 @@ module detector_tb;
                      flagged_words, expected_dropped));
     check_counters();
 
+    // writes elsewhere leave the sticky bits alone
+    ring_write(ADDR_ID, 16'h0003);
+    ring_read(ADDR_ID, 16'hBC71);
+    ring_write(ADDR_CONTROL, 16'h0003);
+    ring_write(ADDR_CONTROL, 16'h0001);
+    check_counters();
+
     // write one to clear, bit by bit
     ring_write(ADDR_STATUS, 16'hFF00);
     check_counters();
