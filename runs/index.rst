@@ -1,0 +1,92 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 22 ps of setup uncertainty; "ideal" means before the clock
+tree. Hold, overflow and DRC figures appear once a run reaches the clock tree and
+routing. Cells are synthesized cells of the level alone (the top without its
+partitions).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area or utilization
+   * - :doc:`engine_first_synthesis`
+     - engine
+     - synthesis (RVT only)
+     - 57,525
+     - +1 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - LANES = 2 kept
+   * - :doc:`feeder_size`
+     - feeder
+     - synthesis
+     - 97,873
+     - 0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26,908 um2 of cells
+   * - :doc:`feeder_size`
+     - feeder
+     - synthesis, revised RTL
+     - 76,787
+     - +1 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 23,064 um2 with macros
+   * - :doc:`placement_trial`
+     - feeder
+     - placement (ideal)
+     - 76,787
+     - +32.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 65.3% (66.6% with hold allowance)
+   * - :doc:`placement_trial`
+     - engine
+     - placement (ideal)
+     - 52,045
+     - +19.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 65.3% (66.1% with hold allowance)
+   * - :doc:`placement_trial`
+     - detector
+     - placement (ideal)
+     - 11,132
+     - +41.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 45.4% (outline set by the row)
+   * - :doc:`mutants_first`
+     - detector
+     - bench mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 23 of 30, then 25, then 26 caught
