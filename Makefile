@@ -20,6 +20,8 @@ BUILD    := build
 PYTHON   := python3
 
 include tools/tools.mk
+include tools/equiv.mk
+include tools/xcheck.mk
 
 # KIT
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -177,5 +179,7 @@ check-cases:
 ci:
 	$(TOOL_VERSIONS)
 	$(MAKE) check-cases
+	$(MAKE) xcheck xcheck-selftest
 	$(foreach level,$(LEVELS),$(MAKE) signoff-$(level) &&) true
 	$(foreach level,$(LEVELS),$(MAKE) place-$(level) check-$(level) image-$(level) early-$(level) &&) true
+	$(foreach level,$(LEVELS),$(MAKE) equiv-$(level) equiv-$(level)-selftest flush-$(level) flush-$(level)-selftest &&) true
