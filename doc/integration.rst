@@ -59,9 +59,8 @@ spine_drop       in    2
 spine_data       in    256    lane l in bits [128l +: 128]
 apr_valid        in    1      a-priori beat valid
 apr_lane         in    1      lane of the beat
-apr_thread       in    1      thread of the beat
-apr_beat         in    2      beat b carries symbols 2b and 2b+1 of the word
-apr_data         in    48     symbol 2b in bits 23:0, 2b+1 in 47:24
+apr_data         in    48     beat b carries symbols 2b (bits 23:0) and 2b+1
+                              (bits 47:24) of the word
 ext_valid        out   1      extrinsic beat valid
 ext_lane         out   1
 ext_thread       out   1
@@ -82,7 +81,8 @@ With F the cycle in which a span's ``spine_first`` is at the feeder's ports:
 * the top delays every spine signal by one register, so the engine sees step
   s in cycle F + 1 + 2s;
 * a-priori beat b of word m is at the engine's ports in cycle F + 30 + 16m + 4b
-  (zeros when the word is missing or a-priori input is disabled);
+  (zeros when the word is missing or a-priori input is disabled). The engine
+  places each beat by its own schedule, so the beat carries only its lane;
 * extrinsic beat b of word m is at the engine's ports in cycle
   F + 257 + 16m + 4b, and the top presents the whole word at the block pins
   two cycles after beat 3.
@@ -108,6 +108,10 @@ sync_reset         two-flop synchronizer for a reset, both edges synchronous
 Reset release
 -------------
 
-The core leaves reset within 5 cycles of ``rst_n`` rising (two synchronizer
-stages, the top's register and the partition's own). The sample source
-should wait 8 cycles after ``rst_n`` rises before it sends word 0.
+If ``rst_n`` rises in cycle r, so that the clock edge that ends cycle r is the
+first to see it high, the top's logic leaves reset in cycle r + 2 (two
+synchronizer stages) and the partitions in cycle r + 4 (the top's register and
+the partition's own). The feeder's frame count is 0 in cycle r + 4. Because
+the pin is asynchronous, r itself can move by one cycle when the pin changes
+close to an edge. The sample source should wait 8 cycles after ``rst_n`` rises
+before it sends word 0.

@@ -171,8 +171,8 @@ Launch rule
 
 A span is launched at the cycle F in which its step 0 leaves the feeder. Let
 t(n) be the cycle in which sample word n is accepted and c(t) the feeder's
-frame count (0 in the first cycle after the feeder leaves reset, then
-incrementing modulo 16). Sub-block j is ready at::
+frame count (0 in the first cycle after the feeder leaves reset, four cycles
+after the cycle in which ``rst_n`` rises, then incrementing modulo 16). Sub-block j is ready at::
 
     R = t(28j+29) + 12        if word 28j+29 is accepted by t(28j+27) + 116
     R = t(28j+27) + 128       otherwise (no post-run)

@@ -466,9 +466,9 @@ module detector_tb;
       fail($sformatf("first launch at %0d, sub-block 0 ready at %0d", launch, ready_cycle_of[0]));
     phase_known = 1'b1;
     frame_base = launch - slot_phase(0);
-    // the frame count starts within a few cycles of the core leaving reset
-    if (((frame_base - reset_rise_cycle) % 16 + 16) % 16 > 8)
-      fail($sformatf("frame phase %0d cycles after reset release", ((frame_base - reset_rise_cycle) % 16 + 16) % 16));
+    // the frame count is 0 four cycles after the cycle in which rst_n rises
+    if (((frame_base - reset_rise_cycle) % 16 + 16) % 16 != 4)
+      fail($sformatf("frame phase %0d cycles after reset release, expected 4", ((frame_base - reset_rise_cycle) % 16 + 16) % 16));
     update_launches();
   endfunction
 
@@ -1197,6 +1197,19 @@ module detector_tb;
     for (int k = 0; k < 16; k++)
       if (!gap_phase[k])
         fail($sformatf("no 4-cycle gap started in frame phase %0d", k));
+    check_counters();
+
+    // at scale 8 a metric between 2^15 and 2^16 saturates on bit 15 alone
+    set = random_taps(1'b1);
+    set.scale = 4'd8;
+    set.x0 = 8'(random_range(96, 127) * (chance(500) ? 1 : -1));
+    set.y0 = 8'(random_range(96, 127) * (chance(500) ? 1 : -1));
+    write_taps(set);
+    commit_taps();
+    check_taps(set);
+    stimulus_set = set;
+    push_full_rate(28 * 4 + 2);
+    wait_idle();
     check_counters();
   endtask
 
