@@ -6,18 +6,12 @@ module apriori_buffer #(
   input  logic                 rst_n,
   input  logic                 apr_valid,
   input  logic [LANE_BITS-1:0] apr_lane,
-  input  logic                 apr_thread,
-  input  logic [1:0]           apr_beat,
   input  logic [47:0]          apr_data,
   output logic                 early_valid,    // beat that reached the ports three cycles ago
   output logic [LANE_BITS-1:0] early_lane,
-  output logic                 early_thread,
-  output logic [1:0]           early_beat,
   output logic [47:0]          early_data,
   output logic                 late_valid,     // beat that reached the ports five cycles ago
   output logic [LANE_BITS-1:0] late_lane,
-  output logic                 late_thread,
-  output logic [1:0]           late_beat,
   output logic [47:0]          late_data
 );
 
@@ -25,8 +19,6 @@ module apriori_buffer #(
 
   logic                 valid  [DEPTH];
   logic [LANE_BITS-1:0] lane   [DEPTH];
-  logic                 thread [DEPTH];
-  logic [1:0]           beat   [DEPTH];
   logic [47:0]          data   [DEPTH];
 
   always_ff @(posedge clk) begin
@@ -42,26 +34,18 @@ module apriori_buffer #(
 
   always_ff @(posedge clk) begin
     lane[0]   <= apr_lane;
-    thread[0] <= apr_thread;
-    beat[0]   <= apr_beat;
     data[0]   <= apr_data;
     for (int d = 1; d < DEPTH; d++) begin
       lane[d]   <= lane[d - 1];
-      thread[d] <= thread[d - 1];
-      beat[d]   <= beat[d - 1];
       data[d]   <= data[d - 1];
     end
   end
 
   assign early_valid  = valid[2];
   assign early_lane   = lane[2];
-  assign early_thread = thread[2];
-  assign early_beat   = beat[2];
   assign early_data   = data[2];
   assign late_valid   = valid[4];
   assign late_lane    = lane[4];
-  assign late_thread  = thread[4];
-  assign late_beat    = beat[4];
   assign late_data    = data[4];
 
 endmodule

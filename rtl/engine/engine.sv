@@ -14,8 +14,6 @@ module engine #(
   input  logic [128*LANES-1:0] spine_data,
   input  logic                 apr_valid,
   input  logic [LANE_BITS-1:0] apr_lane,
-  input  logic                 apr_thread,
-  input  logic [1:0]           apr_beat,
   input  logic [47:0]          apr_data,
   output logic                 ext_valid,
   output logic [LANE_BITS-1:0] ext_lane,
@@ -38,13 +36,9 @@ module engine #(
   // A-PRIORI BEATS
   logic                 early_valid;
   logic [LANE_BITS-1:0] early_lane;
-  logic                 early_thread;
-  logic [1:0]           early_beat;
   logic [47:0]          early_data;
   logic                 late_valid;
   logic [LANE_BITS-1:0] late_lane;
-  logic                 late_thread;
-  logic [1:0]           late_beat;
   logic [47:0]          late_data;
 
   apriori_buffer #(
@@ -54,18 +48,12 @@ module engine #(
     .rst_n        (rst_q),
     .apr_valid    (apr_valid),
     .apr_lane     (apr_lane),
-    .apr_thread   (apr_thread),
-    .apr_beat     (apr_beat),
     .apr_data     (apr_data),
     .early_valid  (early_valid),
     .early_lane   (early_lane),
-    .early_thread (early_thread),
-    .early_beat   (early_beat),
     .early_data   (early_data),
     .late_valid   (late_valid),
     .late_lane    (late_lane),
-    .late_thread  (late_thread),
-    .late_beat    (late_beat),
     .late_data    (late_data)
   );
 
@@ -98,11 +86,9 @@ module engine #(
       .spine_data          (spine_data[128*l +: 128]),
       .early_valid         (early_valid),
       .early_lane          (early_lane),
-      .early_thread        (early_thread),
       .early_apriori       (early_data[23:0]),
       .late_valid          (late_valid),
       .late_lane           (late_lane),
-      .late_thread         (late_thread),
       .late_apriori        (late_data[47:24]),
       .reversal_write      (write_request[l]),
       .reversal_write_addr (write_addr[l]),
@@ -171,6 +157,6 @@ module engine #(
   assign scan_out = 2'b00;
 
   logic unused_inputs;
-  assign unused_inputs = ^{scan_in, early_beat, late_beat, early_data[47:24], late_data[23:0]};
+  assign unused_inputs = ^{scan_in, early_data[47:24], late_data[23:0]};
 
 endmodule

@@ -15,11 +15,9 @@ module engine_lane #(
   input  logic [127:0]         spine_data,
   input  logic                 early_valid,
   input  logic [LANE_BITS-1:0] early_lane,
-  input  logic                 early_thread,
   input  logic [23:0]          early_apriori,    // even symbol of the early beat
   input  logic                 late_valid,
   input  logic [LANE_BITS-1:0] late_lane,
-  input  logic                 late_thread,
   input  logic [23:0]          late_apriori,     // odd symbol of the late beat
   output logic                 reversal_write,
   output logic [6:0]           reversal_write_addr,
@@ -35,11 +33,9 @@ module engine_lane #(
 
   logic            gated_clk;
   logic            in_valid;
-  logic            in_thread;
   logic [127:0]    in_data;
   logic [23:0]     step_apriori;
   logic            apriori_taken;
-  logic            apriori_thread;
   logic            early_match;
   logic            late_match;
 
@@ -82,18 +78,13 @@ module engine_lane #(
   // selection, and the odd symbol to the step two cycles later. Other steps find no beat of
   // their own lane there and get zeros.
   always_ff @(posedge clk) begin
-    in_thread <= spine_thread;
     in_data   <= spine_data;
-    if (early_match) begin
-      step_apriori   <= early_apriori;
-      apriori_thread <= early_thread;
-    end else if (late_match) begin
-      step_apriori   <= late_apriori;
-      apriori_thread <= late_thread;
-    end else begin
-      step_apriori   <= '0;
-      apriori_thread <= 1'b0;
-    end
+    if (early_match)
+      step_apriori <= early_apriori;
+    else if (late_match)
+      step_apriori <= late_apriori;
+    else
+      step_apriori <= '0;
   end
 
   // SCHEDULE
@@ -357,7 +348,7 @@ module engine_lane #(
   metric_read_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     metric_ren |-> metric_unread[metric_raddr]);
   apriori_one_tap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(early_match && late_match));
-  apriori_same_thread: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    apriori_taken |-> (in_valid && in_thread == apriori_thread));
+  apriori_with_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    apriori_taken |-> in_valid);
 
 endmodule

@@ -9,8 +9,6 @@ module apr_fanout (
   input  logic [3:0]   due_slot,
   output logic [3:0]   beat_valid,       // one bit per engine
   output logic [3:0]   beat_lane,
-  output logic [3:0]   beat_thread,
-  output logic [7:0]   beat_index,       // two bits per engine
   output logic [191:0] beat_data,        // 48 bits per engine
   output logic         missing,
   output logic         unexpected
@@ -127,15 +125,11 @@ module apr_fanout (
   logic [3:0]   tap_hits [4];   // per engine, one bit per tap
   logic [3:0]   next_valid;
   logic [3:0]   next_lane;
-  logic [3:0]   next_thread;
-  logic [7:0]   next_index;
   logic [191:0] next_data;
 
   always_comb begin
     next_valid  = '0;
     next_lane   = '0;
-    next_thread = '0;
-    next_index  = '0;
     next_data   = '0;
     for (int e = 0; e < 4; e++) begin
       for (int b = 0; b < 4; b++) begin
@@ -143,8 +137,6 @@ module apr_fanout (
         if (tap_hits[e][b]) begin
           next_valid[e]         = 1'b1;
           next_lane[e]          = next_lane[e] | tap_slot[b][2];
-          next_thread[e]        = next_thread[e] | tap_slot[b][3];
-          next_index[2*e +: 2]  = next_index[2*e +: 2] | 2'(b);
           next_data[48*e +: 48] = next_data[48*e +: 48] | tap_data[b];
         end
       end
@@ -167,8 +159,6 @@ module apr_fanout (
 
   always_ff @(posedge clk) begin
     beat_lane   <= next_lane;
-    beat_thread <= next_thread;
-    beat_index  <= next_index;
     beat_data   <= next_data;
   end
 

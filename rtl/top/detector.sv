@@ -87,8 +87,6 @@ module detector (
   // ENGINES WITH THEIR SPINE BANKS
   logic [3:0]   engine_apr_valid;
   logic [3:0]   engine_apr_lane;
-  logic [3:0]   engine_apr_thread;
-  logic [7:0]   engine_apr_beat;
   logic [191:0] engine_apr_data;
   logic [3:0]   engine_ext_valid;
   logic [3:0]   engine_ext_lane;
@@ -138,8 +136,6 @@ module detector (
       .spine_data    (bank_data),
       .apr_valid     (engine_apr_valid[e]),
       .apr_lane      (engine_apr_lane[e]),
-      .apr_thread    (engine_apr_thread[e]),
-      .apr_beat      (engine_apr_beat[2*e +: 2]),
       .apr_data      (engine_apr_data[48*e +: 48]),
       .ext_valid     (engine_ext_valid[e]),
       .ext_lane      (engine_ext_lane[e]),
@@ -187,8 +183,6 @@ module detector (
     .due_slot    (apr_due_slot),
     .beat_valid  (engine_apr_valid),
     .beat_lane   (engine_apr_lane),
-    .beat_thread (engine_apr_thread),
-    .beat_index  (engine_apr_beat),
     .beat_data   (engine_apr_data),
     .missing     (apr_missing),
     .unexpected  (apr_unexpected)
