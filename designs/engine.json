@@ -1,0 +1,91 @@
+{
+  "top": "engine",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_2p_128x64.sv",
+    "rtl/common/sram_sp_64x256.sv",
+    "rtl/engine/apriori_buffer.sv",
+    "rtl/engine/branch_reduce.sv",
+    "rtl/engine/engine.sv",
+    "rtl/engine/engine_lane.sv",
+    "rtl/engine/extrinsic_sequencer.sv",
+    "rtl/engine/lane_schedule.sv",
+    "rtl/engine/llr_unit.sv",
+    "rtl/engine/recursion_unit.sv",
+    "rtl/engine/reversal_buffer.sv",
+    "rtl/engine/span_timer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.741,
+      "target_ns": 0.741
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "detector_tb",
+    "files": [
+      "rtl/common/sync_bit.sv",
+      "rtl/common/sync_reset.sv",
+      "rtl/feeder/feeder.sv",
+      "rtl/feeder/feeder_former.sv",
+      "rtl/feeder/feeder_intake.sv",
+      "rtl/feeder/feeder_lane.sv",
+      "rtl/feeder/feeder_rate_check.sv",
+      "rtl/feeder/feeder_scheduler.sv",
+      "rtl/feeder/feeder_sequencer.sv",
+      "rtl/feeder/feeder_tap_prep.sv",
+      "rtl/feeder/feeder_write_queue.sv",
+      "rtl/top/apr_due_tracker.sv",
+      "rtl/top/apr_fanout.sv",
+      "rtl/top/core_regs.sv",
+      "rtl/top/detector.sv",
+      "rtl/top/ext_merge.sv",
+      "rtl/top/ring_node.sv",
+      "rtl/top/saturating_counter.sv",
+      "rtl/top/spine_bank.sv",
+      "model/bcjr_model_pkg.sv",
+      "tb/detector_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "instance": "dut.g_engine[0].u_engine",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=burst +seed=2",
+      "+test=apriori +seed=3",
+      "+test=stop +seed=4",
+      "+test=reset +seed=5",
+      "+test=taps +seed=6",
+      "+test=over_rate +seed=7"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bcjr_model_pkg.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/engine.json",
+    "sdc": [
+      "constraints/engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
