@@ -159,7 +159,7 @@ image-$(1): $(BUILD)/$(1)/place/placed.def
 	  openroad -no_init -exit flow/image.tcl > $(BUILD)/$(1)/place/image.log 2>&1
 
 signoff-$(1):
-	signoff run -j $(THREADS) signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff_ci/$(1)
+	signoff run -j $(THREADS) signoff/$(1).toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci/$(1)
 
 early-$(1): $(BUILD)/$(1)/place/placed.def
 	signoff run -j $(THREADS) signoff/$(1).toml --early $$< --out $(BUILD)/$(1)/early
