@@ -28,3 +28,22 @@ The survivors that remain, with our reading of each:
 
 Sign-off did not try these for differences that no output uses, because the
 design is too large for that analysis, so they count as survivors.
+
+Partition draws
+---------------
+
+The engine's own draw passed at once. The feeder's caught 24 of 30. Two of its
+survivors were gaps in the bench. A frame count that started at another phase
+after reset went unnoticed, because the bench learned the phase from the first
+announcement and only checked it loosely; the frame count is now specified as
+0 four cycles after ``rst_n`` rises, and checked exactly. The saturation mask
+of the branch inputs losing bit 15 needs a metric between 2^15 and 2^16 at
+scale 8, which no run produced; the burst run now ends with sixteen
+sub-blocks at scale 8 with large main taps, so every lane sees it. The draw
+then caught 26 of 30 (control 16 of 20).
+
+Feeder survivors that remain: the write queue's double retire (it only costs
+occupancy, and the worst legal pattern leaves two entries free), the former
+clock gate's test enable inverted (the gate is then always open, which only
+costs power), the end count of a sequencer's reads, and one bit of the
+512-cycle gap counters' load value.

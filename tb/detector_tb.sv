@@ -1199,7 +1199,7 @@ module detector_tb;
         fail($sformatf("no 4-cycle gap started in frame phase %0d", k));
     check_counters();
 
-    // at scale 8 a metric between 2^15 and 2^16 saturates on bit 15 alone
+    // at scale 8 a metric between 2^15 and 2^16 saturates on bit 15 alone; every lane gets spans
     set = random_taps(1'b1);
     set.scale = 4'd8;
     set.x0 = 8'(random_range(96, 127) * (chance(500) ? 1 : -1));
@@ -1208,7 +1208,7 @@ module detector_tb;
     commit_taps();
     check_taps(set);
     stimulus_set = set;
-    push_full_rate(28 * 4 + 2);
+    push_full_rate(28 * 16 + 2);
     wait_idle();
     check_counters();
   endtask
