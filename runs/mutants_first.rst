@@ -40,7 +40,7 @@ announcement and only checked it loosely; the frame count is now specified as
 of the branch inputs losing bit 15 needs a metric between 2^15 and 2^16 at
 scale 8, which no run produced; the burst run now ends with sixteen
 sub-blocks at scale 8 with large main taps, so every lane sees it. The draw
-then caught 26 of 30 (control 16 of 20).
+then caught 26 of 30 (control 15 of 20, at least 14).
 
 Feeder survivors that remain: the write queue's double retire (it only costs
 occupancy, and the worst legal pattern leaves two entries free), the former
