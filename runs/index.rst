@@ -63,8 +63,8 @@ partitions).
    * - :doc:`placement_trial`
      - engine
      - placement (ideal)
-     - 52,045
-     - +19.8
+     - 52,262
+     - +22.8
      - 0
      - n/a
      - n/a
@@ -73,13 +73,13 @@ partitions).
    * - :doc:`placement_trial`
      - detector
      - placement (ideal)
-     - 11,132
-     - +41.8
+     - 11,031
+     - +18.1
      - 0
      - n/a
      - n/a
      - n/a
-     - 45.4% (outline set by the row)
+     - 45.3% (outline set by the row)
    * - :doc:`mutants_first`
      - detector
      - bench mutants
@@ -89,4 +89,4 @@ partitions).
      - n/a
      - n/a
      - n/a
-     - 23 of 30, then 25, then 26 caught
+     - 23 of 30, then 25, then 26 caught; feeder 24, then 26

@@ -3,14 +3,16 @@ First placement of the three levels
 
 Each level was taken from synthesis through floorplan, scan swap, global
 placement, scan stitching by location, repair and detailed placement, at
-741 ps on ideal clocks. Scan flops and clock gates are in.
+741 ps on ideal clocks. Scan flops and clock gates are in. The figures are
+from the CI run of commit df00a50 from a clean checkout (the engine and top
+lost two unused a-priori tag ports just before it).
 
 =========== ========= ========== ========= ============= ==========
 level       cells     die (um)   util.     WNS / TNS     SLVT
 =========== ========= ========== ========= ============= ==========
 feeder      76,787    141.6x281  65.3%     +32.6 / 0     24.2%
-engine      52,045    129.1x192  65.3%     +19.8 / 0     17.5%
-detector    11,132    712.2x447  45.4%     +41.8 / 0     0.2%
+engine      52,262    129.1x193  65.3%     +22.8 / 0     17.3%
+detector    11,031    712.4x447  45.3%     +18.1 / 0     0.3%
 =========== ========= ========== ========= ============= ==========
 
 Utilization is cells, taps and macros over the core. The floorplan reserves
@@ -26,13 +28,13 @@ views of placed partitions with ideal clocks. The spine is not yet on M6 with
 LVT repeaters, and the hop slacks will be recorded from flat timing once the
 levels are routed.
 
-The engine's worst path runs from an a-priori register into the LLR unit's
-gain stage::
+The engine's worst path runs from a reduced branch metric into the warmup
+recursion's add-compare stage, the loop that the plan closes in two cycles::
 
-    Startpoint: g_lane[1].u_lane.llr_apriori[12]$_DFF_P_
-    Endpoint: g_lane[1].u_lane.u_llr.gain[1][0][7]$_DFF_P_
-      662.06   data arrival time
-      676.71   data required time
+    Startpoint: g_lane[1].u_lane.u_warmup_reduce.branch[20]$_DFF_P_
+    Endpoint: g_lane[1].u_lane.u_warmup.total_q[0][2]$_DFF_P_
+             664.45   data arrival time
+             687.29   data required time
 
 The floorplan check passes on all three placed layouts (utilization,
 keep-outs, pin sides, macro orientation, regions, scan chains, routing
