@@ -5,8 +5,8 @@ EQUIV_WALL_S  := 1800
 EQUIV_THREADS := 4
 
 # The last netlist of each level's flow and the layout target that writes it.
-final_netlist = $(or $(FINAL_NETLIST_$(1)),$(BUILD)/$(1)/place/placed.v)
-final_layout  = $(or $(FINAL_LAYOUT_$(1)),$(BUILD)/$(1)/place/placed.def)
+final_netlist = $(or $(FINAL_NETLIST_$(1)),$(BUILD)/$(1)/route/final.v)
+final_layout  = $(or $(FINAL_LAYOUT_$(1)),$(BUILD)/$(1)/route/final.def)
 
 # The top runs on two unrelated clocks.
 EQUIV_CLOCKS_detector := clk ring_clk
@@ -34,18 +34,18 @@ equiv-$(1)-selftest: $(call final_layout,$(1))
 	  --lef $$(CELL_LEFS) $$(MACRO_LEFS) $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef)
 
 # SCAN FLUSH
-# Partitions run from their own placed netlists, so that the top's chains through them are shifted too.
+# Partitions run from their own routed netlists, so that the top's chains through them are shifted too.
 flush_$(1)_run = tools/flush/run_flush.sh --work $(VERIFY_DIR)/$(1)/$$(1) \
-  --top $$($(1)_TOP) --netlist $(BUILD)/$(1)/place/placed.v --scan-report $(BUILD)/$(1)/place/scan.rpt \
+  --top $$($(1)_TOP) --netlist $(call final_netlist,$(1)) --scan-report $(BUILD)/$(1)/place/scan.rpt \
   --clocks $(call equiv_clocks,$(1)) --high scan_en test_mode \
   --lef $$(CELL_LEFS) $$(MACRO_LEFS) $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef) \
   --cell-models $$(CELL_MODELS) --macro-models $$(MACRO_MODELS) \
-  $$(foreach block,$$($(1)_BLOCKS),--block $$(block) $(BUILD)/$$(block)/place/placed.v $(BUILD)/$$(block)/place/scan.rpt)
+  $$(foreach block,$$($(1)_BLOCKS),--block $$(block) $$(call final_netlist,$$(block)) $(BUILD)/$$(block)/place/scan.rpt)
 
-flush-$(1): $(BUILD)/$(1)/place/placed.def
+flush-$(1): $(call final_layout,$(1))
 	$$(call flush_$(1)_run,flush)
 
-flush-$(1)-selftest: $(BUILD)/$(1)/place/placed.def
+flush-$(1)-selftest: $(call final_layout,$(1))
 	$$(call flush_$(1)_run,flush_selftest) --expect-break --cut-chain 0
 endef
 
