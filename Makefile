@@ -2,11 +2,17 @@
 #   make synth-LEVEL      synthesis at the slow corner: build/LEVEL/synth/synth.v
 #   make floorplan-LEVEL  outline, macros, taps, power grid, pins and scan flops
 #   make place-LEVEL      placement with scan stitching and repair: build/LEVEL/place/placed.def
-#   make views-LEVEL      abstract LEF and slow and fast timing views of a partition
+#   make cts-LEVEL        clock tree and repair at the slow and fast corners: build/LEVEL/cts/cts.odb
+#   make route-LEVEL      global and detailed routing, fill and picture: build/LEVEL/route/final.def
+#   make gds-LEVEL        layout merged with the cells' and partitions' GDS: build/LEVEL/route/final.gds
+#   make views-LEVEL      abstract LEF and slow, typical and fast timing views of a routed partition
 #   make check-LEVEL      floorplan, pin, macro, scan and layer check of the placed DEF
 #   make image-LEVEL      picture of the placed layout: build/LEVEL/place/LEVEL.png
 #   make signoff-LEVEL    sign-off lock, design and bench checks
 #   make early-LEVEL      sign-off constraint and tap checks on the placed DEF
+#   make slack-LEVEL      negative slack of the final layout must stand in signoff/pending
+#   make flow-LEVEL       GDS, floorplan check, picture, early sign-off and slack check of one level
+#   make verify-LEVEL     equivalence and scan flush of the routed netlist, each with its self-test
 #   make check-cases      the floorplan check must reject each bad case in tests/cases
 #   make ci               all of the above for every level, in build order
 #   make clean-LEVEL
@@ -43,6 +49,10 @@ MACRO_LIBS   := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS   := $(LEF_DIR)/fakeram7_64x256.lef $(LEF_DIR)/fakeregfile_128x64.lef
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The kit ships no layout for the SRAM and register file macros.
+GDS_EMPTY    := fake.*
 
 # Flops with Q only (DFFHQx4), falling-edge and asynchronous flops have no scan twin in the kit.
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
@@ -51,6 +61,7 @@ export THREADS TECH_LEF PLATFORM_DIR
 export CELL_LEFS  := $(CELL_LEFS)
 export MACRO_LEFS := $(MACRO_LEFS)
 export SLOW_LIBS  := $(SLOW_LIBS)
+export FAST_LIBS  := $(FAST_LIBS)
 export MACRO_LIBS := $(MACRO_LIBS)
 export DONT_USE   := $(DONT_USE)
 
@@ -85,19 +96,23 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: FORCE ci check-cases $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
-        views-$(level) check-$(level) image-$(level) signoff-$(level) early-$(level) clean-$(level))
+.PHONY: FORCE ci check-cases slack-selftest $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
+        cts-$(level) route-$(level) gds-$(level) views-$(level) check-$(level) image-$(level) signoff-$(level) early-$(level) slack-$(level) flow-$(level) verify-$(level) clean-$(level))
 FORCE:
 
 define level_rules
 $(1)_SDC   := constraints/$(1)_func.sdc
 $(1)_FLOW  := LEVEL=$(1) TOP=$$($(1)_TOP) FLOW_SETTINGS=flow/settings/$(1).json SDC=$$($(1)_SDC) \
               BLOCK_LEFS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef)" \
-              BLOCK_LIBS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_slow.lib)"
+              BLOCK_LIBS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_slow.lib)" \
+              FAST_BLOCK_LIBS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_fast.lib)"
 
 synth-$(1): $(BUILD)/$(1)/synth/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place/placed.def
+cts-$(1): $(BUILD)/$(1)/cts/cts.odb
+route-$(1): $(BUILD)/$(1)/route/final.def
+gds-$(1): $(BUILD)/$(1)/route/final.gds
 
 # SYNTHESIS
 $(BUILD)/$(1)/synth/inputs.sum: $$($(1)_SDC) FORCE
@@ -136,15 +151,53 @@ $(BUILD)/$(1)/place/placed.def: $(BUILD)/$(1)/place/inputs.sum
 	@cat $$(@D)/scan.rpt
 	@head -2 $$(@D)/timing.rpt
 
+# CLOCK TREE
+$(BUILD)/$(1)/cts/inputs.sum: $(BUILD)/$(1)/place/placed.def FORCE
+	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/cts.tcl \
+	  $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_fast.lib),$(FAST_LIBS))
+
+$(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sum
+	@echo "clock tree of $(1)"
+	@$$($(1)_FLOW) WORK_DIR=$$(@D) PLACED=$(BUILD)/$(1)/place/placed.odb \
+	  $(PNR_RUN) flow/cts.tcl > $$(@D)/cts.log 2>&1 || { tail -20 $$(@D)/cts.log; exit 1; }
+	@head -12 $$(@D)/cts.rpt
+
+# ROUTING AND FILL
+$(BUILD)/$(1)/route/inputs.sum: $(BUILD)/$(1)/cts/cts.odb FORCE
+	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/route.tcl flow/finish.tcl,)
+
+$(BUILD)/$(1)/route/final.def: $(BUILD)/$(1)/route/inputs.sum
+	@echo "routing of $(1)"
+	@$$($(1)_FLOW) WORK_DIR=$$(@D) CTS_DB=$(BUILD)/$(1)/cts/cts.odb \
+	  $(PNR_RUN) flow/route.tcl > $$(@D)/route.log 2>&1 || { tail -20 $$(@D)/route.log; exit 1; }
+	@grep -E '^Total +[0-9]' $$(@D)/route.log | sed 's/^/global route /'
+	@$$($(1)_FLOW) WORK_DIR=$$(@D) ROUTED_DB=$$(@D)/route.odb \
+	  $(PNR_RUN) flow/finish.tcl > $$(@D)/finish.log 2>&1 || { tail -20 $$(@D)/finish.log; exit 1; }
+	@head -12 $$(@D)/final.rpt
+	@BLOCK_LEFS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef)" DEF=$$@ \
+	IMAGE=$$(@D)/$(1).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/image.tcl > $$(@D)/image.log 2>&1
+
+# GDS
+$(BUILD)/$(1)/route/gds.sum: $(BUILD)/$(1)/route/final.def $$(foreach block,$$($(1)_BLOCKS),gds-$$(block)) FORCE
+	$$(call stamp,$$< flow/gds.py $(CELL_GDS) $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/route/final.gds),$(GDS_EMPTY))
+
+$(BUILD)/$(1)/route/final.gds: $(BUILD)/$(1)/route/gds.sum
+	@echo "GDS of $(1)"
+	@$(PYTHON) flow/gds.py --def $(BUILD)/$(1)/route/final.def --top $$($(1)_TOP) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef) \
+	  --gds $(CELL_GDS) $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/route/final.gds) \
+	  --allow-empty '$(GDS_EMPTY)' --out $$@ > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }
+
 # VIEWS
 views-$(1): $(BUILD)/$(1)/views/$(1).lef
 
-$(BUILD)/$(1)/views/inputs.sum: $(BUILD)/$(1)/place/placed.def FORCE
+$(BUILD)/$(1)/views/inputs.sum: $(BUILD)/$(1)/route/final.def FORCE
 	$$(call stamp,$$< flow/setup.tcl flow/views.tcl $$($(1)_SDC),$(CORNERS))
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sum
 	@echo "views of $(1)"
-	@$$(foreach corner,$(CORNERS),$$($(1)_FLOW) WORK_DIR=$$(@D) PLACED=$(BUILD)/$(1)/place/placed.odb CORNER=$$(corner) \
+	@$$(foreach corner,$(CORNERS),$$($(1)_FLOW) WORK_DIR=$$(@D) ROUTED_DB=$(BUILD)/$(1)/route/final.odb CORNER=$$(corner) \
 	  CORNER_LIBS="$$($$(corner)_LIBS)" \
 	  $(PNR_RUN) flow/views.tcl > $$(@D)/views_$$(corner).log 2>&1 || { tail -20 $$(@D)/views_$$(corner).log; exit 1; };)
 
@@ -161,6 +214,13 @@ image-$(1): $(BUILD)/$(1)/place/placed.def
 signoff-$(1):
 	signoff run -j $(THREADS) signoff/$(1).toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci/$(1)
 
+slack-$(1): $(BUILD)/$(1)/route/final.def
+	@$(PYTHON) scripts/check_slack.py --level $(1) --report $(BUILD)/$(1)/route/final.rpt --pending signoff/pending
+
+flow-$(1): gds-$(1) check-$(1) image-$(1) early-$(1) slack-$(1)
+
+verify-$(1): equiv-$(1) equiv-$(1)-selftest flush-$(1) flush-$(1)-selftest
+
 early-$(1): $(BUILD)/$(1)/place/placed.def
 	signoff run -j $(THREADS) signoff/$(1).toml --early $$< --out $(BUILD)/$(1)/early
 
@@ -171,6 +231,13 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # CHECK CASES
+# The slack check must fail on a negative slack that the pending list does not name.
+slack-selftest:
+	@! $(PYTHON) scripts/check_slack.py --level engine --report tests/cases/slack/negative.rpt \
+	  --pending tests/cases/slack/pending_without_row
+	@$(PYTHON) scripts/check_slack.py --level engine --report tests/cases/slack/negative.rpt \
+	  --pending tests/cases/slack/pending_with_row
+
 check-cases:
 	$(PYTHON) tests/cases/make_bad_cases.py $(BUILD)/check_cases
 	$(PYTHON) tests/cases/run_cases.py $(BUILD)/check_cases --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -178,8 +245,9 @@ check-cases:
 # CI
 ci:
 	$(TOOL_VERSIONS)
-	$(MAKE) check-cases
+	$(MAKE) check-cases slack-selftest
 	$(MAKE) xcheck xcheck-selftest
-	$(foreach level,$(LEVELS),$(MAKE) signoff-$(level) &&) true
-	$(foreach level,$(LEVELS),$(MAKE) place-$(level) check-$(level) image-$(level) early-$(level) &&) true
-	$(foreach level,$(LEVELS),$(MAKE) equiv-$(level) equiv-$(level)-selftest flush-$(level) flush-$(level)-selftest &&) true
+	$(MAKE) -O -j 3 $(foreach level,$(LEVELS),signoff-$(level))
+	$(MAKE) -O -j 2 flow-feeder flow-engine
+	$(MAKE) flow-detector
+	$(MAKE) -O -j 3 $(foreach level,$(LEVELS),verify-$(level))

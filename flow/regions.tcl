@@ -4,9 +4,12 @@ set halo [setting macros halo]
 
 # REGISTER BANKS UNDER THEIR PARTITIONS
 # Each spine bank is kept in the south corridor under the engine that it feeds, so that
-# the hop from the bank into the engine stays short.
+# the hop from the bank into the engine stays short. A region is an exclusive area for the
+# rest of the top, so it covers only the upper band of the corridor: over the whole corridor
+# the top's repeaters piled into the channel mouths and global routing overflowed.
 set index 0
 foreach rule [setting regions] {
+  set band [setting regions_band]
   set anchor ""
   foreach inst [$block getInsts] {
     if {[is_macro $inst] && [regexp -- [dict get $rule under] [string map {\\ ""} [$inst getName]]]} {
@@ -20,7 +23,9 @@ foreach rule [setting regions] {
 
   set region [odb::dbRegion_create $block region_$index]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$box xMin] [dbu $core_bottom] [$box xMax] [expr {[$box yMin] - [dbu $halo]}]
+  set top [expr {[$box yMin] - [dbu $halo]}]
+  set bottom [expr {max([dbu $core_bottom], $top - [dbu $band])}]
+  odb::dbBox_create $region [$box xMin] $bottom [$box xMax] $top
   set group [odb::dbGroup_create $region group_$index]
 
   set members 0

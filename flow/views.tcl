@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $::env(PLACED)
+read_db $::env(ROUTED_DB)
 set corner $::env(CORNER)
 
 # CONSTRAINTS WITHOUT THE PORT DRIVERS
@@ -15,9 +15,14 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $copy
+
+# ROUTED TIMING
+# The port budgets follow the built tree, and the arcs take the extracted wires.
+set ::clock_tree_built 1
 read_sdc $work_dir/views_$corner.sdc
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $work_dir/${level}_$corner.lib
 if {$corner eq "slow"} {

@@ -352,13 +352,16 @@ class Checker:
                 problems.append(f"{len(anchors)} partitions match {rule['under']}")
                 continue
             anchor = self.boxes[anchors[0]]
-            region = (anchor[0], self.core[1], anchor[2], anchor[1] - halo)
+            top = anchor[1] - halo
+            band = self.settings.get("regions_band")
+            bottom = self.core[1] if band is None else max(self.core[1], top - band)
+            region = (anchor[0], bottom, anchor[2], top)
             members = [name for name in self.boxes if not self.is_macro(name) and re.search(rule["cells"], plain(name))]
             if not members:
                 problems.append(f"no cells match {rule['cells']}")
             for name in members:
                 if not inside(self.boxes[name], region):
-                    problems.append(f"{name} lies outside the corridor under {anchors[0]}")
+                    problems.append(f"{name} lies outside its band of the corridor under {anchors[0]}")
             counted += len(members)
         self.result("regions", problems, f"{counted} cells in {len(self.settings.get('regions', []))} regions")
 

@@ -1,0 +1,174 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $::env(PLACED)
+read_timing_setup
+set_layers
+
+# Clock wires are routed on the upper layers, so their estimate takes M5 and not the
+# platform's mean, which is nearly three times as resistive.
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of
+# the registers. Their clock pins are taken off the net here and put back on the register
+# tree once it stands.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match -nocase *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend sram_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf [setting cts root_buffer] -buf_list [setting cts buffers] \
+  -max_skew [setting cts max_skew]
+
+# SRAMS ON THE REGISTER TREE
+proc is_flop_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isSequential] && ![string match ICG* [$master getName]] \
+    && [[$iterm getMTerm] getSigType] eq "CLOCK"}]
+}
+
+proc register_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set drives_flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+        continue
+      }
+      if {[is_flop_clock $iterm]} {
+        set drives_flops 1
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    if {$drives_flops} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Each SRAM gets a buffer of its own beside the leaf buffer nearest to its clock pin, fed
+# from the same net, so that it is clocked with the registers around it and the leaf
+# keeps its slew. A register file's second clock pin shares its first pin's buffer.
+set sram_nets [dict create]
+set sram_report [open $work_dir/sram_clocks.rpt w]
+foreach pin $sram_pins {
+  lassign $pin iterm root
+  set inst [$iterm getInst]
+  set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+  if {[dict exists $sram_nets [$inst getName]]} {
+    $iterm connect [dict get $sram_nets [$inst getName]]
+    puts $sram_report "$pin_name [[$iterm getNet] getName]"
+    continue
+  }
+
+  set pin_box [$iterm getBBox]
+  set sram_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set sram_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set feed $root
+  set best_distance 0
+  foreach leaf [register_leaves $root] {
+    set driver [leaf_driver $leaf]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$feed eq $root || $distance < $best_distance} {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set feed [$input getNet]
+        }
+      }
+      set best_distance $distance
+    }
+  }
+
+  $iterm connect $feed
+  insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [setting cts sram_buffer] \
+    -location [list [um $sram_x] [um $sram_y]] -buffer_name sram_clock_buffer -net_name sram_clock_net
+  dict set sram_nets [$inst getName] [$iterm getNet]
+  puts $sram_report "$pin_name [[$iterm getNet] getName] fed from [$feed getName], leaf [format %.1f [um $best_distance]] um away"
+}
+close $sram_report
+
+# GATED BRANCHES
+# The tree builder can leave a gated clock of ten registers or fewer without a buffer, and
+# sign-off wants every register behind a tree cell, so such a net gets one.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[is_flop_clock $iterm]} {
+      incr direct
+    }
+  }
+  if {$direct > 0} {
+    puts "gated net [$net getName] drives $direct registers directly, buffered"
+    insert_buffer -net [$net getName] -buffer_cell [lindex [setting cts buffers] 0] \
+      -buffer_name gated_clock_buffer -net_name gated_clock_net
+  }
+}
+
+# TIMING WITH THE TREE
+# Port budgets follow the tree's latency once the SDC sees it built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_stage tree $work_dir/tree.rpt
+report_clock_skew >> $work_dir/tree.rpt
+report_clock_skew -hold >> $work_dir/tree.rpt
+
+# REPAIR
+repair_timing -setup -setup_margin [setting cts setup_margin]
+repair_timing -hold -hold_margin [setting cts hold_margin]
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_stage cts $work_dir/cts.rpt
+report_clock_skew >> $work_dir/cts.rpt
+report_clock_skew -hold >> $work_dir/cts.rpt
+report_checks -path_delay max -group_path_count 5 -format full > $work_dir/timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full >> $work_dir/timing.rpt
+report_net -connections [get_nets -of_objects [get_ports scan_en]] > $work_dir/scan_en.rpt
+
+write_db $work_dir/cts.odb
