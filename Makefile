@@ -233,8 +233,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # CHECK CASES
 # The slack check must fail on a negative slack that the pending list does not name.
 slack-selftest:
-	@! $(PYTHON) scripts/check_slack.py --level engine --report tests/cases/slack/negative.rpt \
-	  --pending tests/cases/slack/pending_without_row
+	@if $(PYTHON) scripts/check_slack.py --level engine --report tests/cases/slack/negative.rpt \
+	  --pending tests/cases/slack/pending_without_row > $(BUILD)/slack_selftest.log; then \
+	  echo "slack self-test: an unlisted negative slack passed"; exit 1; \
+	else echo "slack self-test: the unlisted negative slack was caught"; fi
 	@$(PYTHON) scripts/check_slack.py --level engine --report tests/cases/slack/negative.rpt \
 	  --pending tests/cases/slack/pending_with_row
 
