@@ -90,3 +90,33 @@ partitions).
      - n/a
      - n/a
      - 23 of 30, then 25, then 26 caught; feeder 24, then 26
+   * - :doc:`routing_first`
+     - engine
+     - routed, GDS
+     - 59,310 placed
+     - +23.7
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 65.96%
+   * - :doc:`routing_first`
+     - feeder
+     - routed, GDS
+     - 88,315 placed
+     - +17.3
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 65.99%
+   * - :doc:`routing_first`
+     - detector
+     - routed (trial)
+     - 27,860 placed
+     - -64.9
+     - -1,509
+     - +10.8
+     - 66 / 194
+     - 0
+     - n/a
