@@ -20,7 +20,7 @@ partitions).
      - overflow
      - DRC
      - area or utilization
-   * - :doc:`engine_first_synthesis`
+   * - `engine_first_synthesis <engine_first_synthesis.rst>`__
      - engine
      - synthesis (RVT only)
      - 57,525
@@ -30,7 +30,7 @@ partitions).
      - n/a
      - n/a
      - LANES = 2 kept
-   * - :doc:`feeder_size`
+   * - `feeder_size <feeder_size.rst>`__
      - feeder
      - synthesis
      - 97,873
@@ -40,7 +40,7 @@ partitions).
      - n/a
      - n/a
      - 26,908 um2 of cells
-   * - :doc:`feeder_size`
+   * - `feeder_size <feeder_size.rst>`__
      - feeder
      - synthesis, revised RTL
      - 76,787
@@ -50,7 +50,7 @@ partitions).
      - n/a
      - n/a
      - 23,064 um2 with macros
-   * - :doc:`placement_trial`
+   * - `placement_trial <placement_trial.rst>`__
      - feeder
      - placement (ideal)
      - 76,787
@@ -60,7 +60,7 @@ partitions).
      - n/a
      - n/a
      - 65.3% (66.6% with hold allowance)
-   * - :doc:`placement_trial`
+   * - `placement_trial <placement_trial.rst>`__
      - engine
      - placement (ideal)
      - 52,262
@@ -70,7 +70,7 @@ partitions).
      - n/a
      - n/a
      - 65.3% (66.1% with hold allowance)
-   * - :doc:`placement_trial`
+   * - `placement_trial <placement_trial.rst>`__
      - detector
      - placement (ideal)
      - 11,031
@@ -80,7 +80,7 @@ partitions).
      - n/a
      - n/a
      - 45.3% (outline set by the row)
-   * - :doc:`mutants_first`
+   * - `mutants_first <mutants_first.rst>`__
      - detector
      - bench mutants
      - n/a
@@ -90,7 +90,7 @@ partitions).
      - n/a
      - n/a
      - 23 of 30, then 25, then 26 caught; feeder 24, then 26
-   * - :doc:`routing_first`
+   * - `routing_first <routing_first.rst>`__
      - engine
      - routed, GDS
      - 59,310 placed
@@ -100,7 +100,7 @@ partitions).
      - 0
      - 0
      - 65.96%
-   * - :doc:`routing_first`
+   * - `routing_first <routing_first.rst>`__
      - feeder
      - routed, GDS
      - 88,315 placed
@@ -110,7 +110,7 @@ partitions).
      - 0
      - 0
      - 65.99%
-   * - :doc:`routing_first`
+   * - `routing_first <routing_first.rst>`__
      - detector
      - routed (trial)
      - 27,860 placed
