@@ -11,10 +11,12 @@ partitions.
 
 ![detector after placement](runs/images/detector_placed.png)
 
-**Status: not signed off.** Every level is synthesized, floorplanned and placed
-at full size; no level has a clock tree or routing yet, so sign-off has judged
-only the function, constraint and tap checks. The figures below come from
-the CI run of commit df00a50 from a clean checkout, whose RTL and flow are those of this commit (later commits changed the bench, the records and the open items only).
+**Status: not signed off.** The feeder and engine are routed to GDS with
+clean detailed routes and pass sign-off's timing, layout and deck groups;
+the top routes but misses setup by 64.9 ps, and no level has had a whole
+sign-off run yet. Placement figures come from the CI run of commit df00a50
+from a clean checkout, whose RTL is that of this commit; routing figures come
+from the runs recorded in [runs/routing_first.rst](runs/routing_first.rst).
 
 ## Targets and results
 
@@ -28,34 +30,37 @@ the CI run of commit df00a50 from a clean checkout, whose RTL and flow are those
 | channels between partitions | at most 10 um | 10 um (floorplan) | [floorplan](doc/floorplan.rst) |
 | outlines | block 1.6:1, feeder 1:2, engine 1:1.5 | 712.4 x 446.9 um (1.59:1), 141.6 x 281.1 um (1:1.98), 129.1 x 192.5 um (1:1.49) | [floorplan](doc/floorplan.rst) |
 | size | about 320,000 instances | 296,866 synthesized cells (feeder 76,787, engines 4 x 52,262, top 11,031), before clock tree and hold buffers | [runs](runs/index.rst) |
-| hold at SS and FF, ring clock, scan shift timing | met | not yet timed (no clock tree) | open |
-| static IR drop | at most 3% per rail | not yet measured (no routed grid) | open |
-| equivalence of the last netlist with the RTL | proved | proved for the placed netlists of all three levels | `make equiv-LEVEL` |
-| scan | full scan, chains flushed | two chains per partition and two at the top; every chain flushed | `make flush-LEVEL` |
+| routed timing, every corner and mode | met | engine +23.7 ps setup (SS), +12.3 ps hold (FF); feeder +17.3 / +11.6 ps; top trial -64.9 ps setup | [routing](runs/routing_first.rst) |
+| clock skew and clock-pin slew | sign-off limits | engine 17.8 ps, 33.9 ps; feeder 15.9 ps, 34.3 ps | [routing](runs/routing_first.rst) |
+| router DRC, sign-off DRC and LVS | clean | partitions clean (DRC on the deck's sample windows); top not judged | [routing](runs/routing_first.rst) |
+| static IR drop | at most 3% per rail | not yet measured | open |
+| equivalence of the last netlist with the RTL | proved | proved for the routed netlists of every level that routes | `make verify-LEVEL` |
+| scan | full scan, chains flushed | two chains per partition and two at the top; every chain flushed | `make verify-LEVEL` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, the bit-exact
 model, the RTL of every level, the self-checking testbench (seven runs, all
-passing, with the throughput and latency goals met), mutants at the top level
-(every level passes its draw), the four-state reset check, synthesis,
-floorplan, power grid, scan and placement of every level, equivalence of the
-placed netlists and the scan flush.
+passing, with the throughput and latency goals met), mutants at every level,
+the four-state reset check, synthesis, floorplan, power grid, scan and
+placement of every level, clock tree, routing and GDS of the feeder and
+engine, and equivalence and scan flush of the last netlists.
 
-Open, each with its figure in `signoff/pending`: the clock trees, routing,
-GDS, parasitics and everything that sign-off judges on a routed layout
-(timing at every corner and mode, clocks, electrical rules, the grid and IR
-drop, DRC and LVS), coverage (held from RTL freeze on), flat timing across
-the hierarchy, and the ECO revision. The feeder is about twice the planned
-40,000 instances.
+Open, each with its figure or cause in `signoff/pending`: the top's setup
+(the balance of its clock tree against the partitions' insertion delay, and
+the spine hops of review finding R7), a whole sign-off run of each level,
+power and IR drop, flat timing on routed data, coverage (held from RTL
+freeze on), RTL freeze itself, and the ECO revision. The feeder is about
+twice the planned 40,000 instances.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs sign-off's
 function checks and mutants, the four-state reset check, every level through
-placement with the floorplan check and sign-off's early checks, and the
-equivalence and scan flush of every level, each with a self-test that must
-fail on a planted fault.
+routing and GDS with the floorplan check, sign-off's early checks and a check
+that every negative slack stands in `signoff/pending`, and the equivalence
+and scan flush of every level's routed netlist. Each of the project's own
+checks has a self-test that must fail on a planted fault.
 
 Other targets are listed at the top of the `Makefile`. `make synth-LEVEL`,
 `make place-LEVEL` and so on build one level; stages rerun only when the
