@@ -63,6 +63,13 @@ latency against 385 to 465 ps at the engines' clock pins plus about 260 ps
 inside. Balancing the top's tree against the partitions' insertion delay is
 the next step (review finding R7).
 
+The same region cut, written into the committed flow as a band of 36 um below
+each engine, did not reproduce the trial in the CI run of a clean checkout:
+after the clock tree the top misses setup by 50.4 ps, its global routes
+overflow, and its detailed route still had 634 markers after 14 iterations
+and 12.5 minutes, when the run was stopped. CI therefore takes the top only
+through its clock tree until its route converges.
+
 Flat timing on these layouts, read from the routed partitions and the top's
 tree stage, showed the spine hops short at SS: feeder to bank -3, -20 and
 -56 ps for engines 1 to 3, and bank to engine 3 -57 ps, with engine 3 clocked

@@ -13,8 +13,8 @@ partitions.
 
 **Status: not signed off.** The feeder and engine are routed to GDS with
 clean detailed routes and pass sign-off's timing, layout and deck groups;
-the top routes but misses setup by 64.9 ps, and no level has had a whole
-sign-off run yet. Placement figures come from the CI run of commit df00a50
+the top has a clock tree and misses setup by 50.4 ps, and its detailed route
+does not converge yet. No level has had a whole sign-off run. Placement figures come from the CI run of commit df00a50
 from a clean checkout, whose RTL is that of this commit; routing figures come
 from the runs recorded in [runs/routing_first.rst](runs/routing_first.rst).
 
@@ -30,11 +30,11 @@ from the runs recorded in [runs/routing_first.rst](runs/routing_first.rst).
 | channels between partitions | at most 10 um | 10 um (floorplan) | [floorplan](doc/floorplan.rst) |
 | outlines | block 1.6:1, feeder 1:2, engine 1:1.5 | 712.4 x 446.9 um (1.59:1), 141.6 x 281.1 um (1:1.98), 129.1 x 192.5 um (1:1.49) | [floorplan](doc/floorplan.rst) |
 | size | about 320,000 instances | 296,866 synthesized cells (feeder 76,787, engines 4 x 52,262, top 11,031), before clock tree and hold buffers | [runs](runs/index.rst) |
-| routed timing, every corner and mode | met | engine +23.7 ps setup (SS), +12.3 ps hold (FF); feeder +17.3 / +11.6 ps; top trial -64.9 ps setup | [routing](runs/routing_first.rst) |
+| routed timing, every corner and mode | met | engine +23.7 ps setup (SS), +12.3 ps hold (FF); feeder +17.3 / +11.6 ps; top -50.4 ps setup after its clock tree, -64.9 ps in a trial route | [routing](runs/routing_first.rst) |
 | clock skew and clock-pin slew | sign-off limits | engine 17.8 ps, 33.9 ps; feeder 15.9 ps, 34.3 ps | [routing](runs/routing_first.rst) |
 | router DRC, sign-off DRC and LVS | clean | partitions clean (DRC on the deck's sample windows); top not judged | [routing](runs/routing_first.rst) |
 | static IR drop | at most 3% per rail | not yet measured | open |
-| equivalence of the last netlist with the RTL | proved | proved for the routed netlists of every level that routes | `make verify-LEVEL` |
+| equivalence of the last netlist with the RTL | proved | proved for the routed feeder and engine and the placed top | `make verify-LEVEL` |
 | scan | full scan, chains flushed | two chains per partition and two at the top; every chain flushed | `make verify-LEVEL` |
 
 ## What is closed and what is open
@@ -48,7 +48,7 @@ engine, and equivalence and scan flush of the last netlists.
 
 Open, each with its figure or cause in `signoff/pending`: the top's setup
 (the balance of its clock tree against the partitions' insertion delay, and
-the spine hops of review finding R7), a whole sign-off run of each level,
+the spine hops of review finding R7) and its detailed route, a whole sign-off run of each level,
 power and IR drop, flat timing on routed data, coverage (held from RTL
 freeze on), RTL freeze itself, and the ECO revision. The feeder is about
 twice the planned 40,000 instances.
@@ -56,10 +56,11 @@ twice the planned 40,000 instances.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs sign-off's
-function checks and mutants, the four-state reset check, every level through
-routing and GDS with the floorplan check, sign-off's early checks and a check
+function checks and mutants, the four-state reset check, the partitions
+through routing and GDS and the top through its clock tree, with the floorplan
+check, sign-off's early checks and a check
 that every negative slack stands in `signoff/pending`, and the equivalence
-and scan flush of every level's routed netlist. Each of the project's own
+and scan flush of every level's last netlist. Each of the project's own
 checks has a self-test that must fail on a planted fault.
 
 Other targets are listed at the top of the `Makefile`. `make synth-LEVEL`,
