@@ -120,3 +120,13 @@ partitions).
      - 66 / 194
      - 0
      - n/a
+   * - `ci_clean_checkout <ci_clean_checkout.rst>`__
+     - all
+     - CI, clean checkout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21 minutes, exit 0

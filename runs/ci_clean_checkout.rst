@@ -1,0 +1,39 @@
+CI from a clean checkout
+========================
+
+``.ci/run`` was run on a fresh clone with an empty build folder and an empty
+``HOME``, as CI runs it, at two points.
+
+=========== ======== ========= ==============================================
+commit      minutes  exit      reached
+=========== ======== ========= ==============================================
+df00a50     33       0         every level placed, checks and self-tests
+98c08aa     21       0         feeder and engine to GDS, top through its
+                               clock tree, checks and self-tests
+=========== ======== ========= ==============================================
+
+The second run is shorter although it does more, because the function checks
+of the three levels and the two partition flows now run side by side. An
+intermediate run, which also routed the top, was stopped after the top's
+detailed route had reached 634 markers in 14 iterations (see the routing
+record).
+
+Lines from the run of 98c08aa::
+
+    routing of engine
+    pass engine setup: worst slack +18.63 ps
+    pass engine hold: worst slack +12.61 ps
+    routing of feeder
+    pass feeder setup: worst slack +14.23 ps
+    pass feeder hold: worst slack +12.63 ps
+    clock tree of detector
+    open detector setup: worst slack -50.39 ps, listed as detector:slack
+    equiv: engine: exit 0, EQUIVALENT, 14 s
+    equiv: feeder: exit 0, EQUIVALENT, 21 s
+    equiv: detector: exit 0, EQUIVALENT, 3 s
+    flush: all 12 chains passed
+
+Sign-off's lock check reads ``N/A`` in these runs because the clone had no
+locked limits beside it; ``signoff lock`` passes in the working tree. The
+placed top came to +21.6 ps on ideal clocks with the routed partitions'
+views, against +18.1 ps with the placed views of the first run.
