@@ -130,3 +130,13 @@ partitions).
      - n/a
      - n/a
      - 21 minutes, exit 0
+   * - `engine_whole_signoff <engine_whole_signoff.rst>`__
+     - engine
+     - whole sign-off
+     - 52,255
+     - +23.7
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - FAIL on gate-level simulation
