@@ -48,3 +48,14 @@ files is the likely way, and it is not done yet.
 The IR run was fed over the engine's whole M6 supply pins. The design review
 asks for feeding at the crossings of the top's M7 straps, which needs the
 top's routed grid; that is listed as an own open item.
+
+Feeder
+------
+
+The feeder's whole run on the same CI-built layout took 20 minutes with the
+same outcome: every check passed but gate-level simulation and the record.
+Setup slack is +17.3 ps (SS), hold +11.6 ps (FF), power 90.0 mW on the
+workload run, IR drop 0.55% (VDD) and 0.58% (VSS), utilization 65.99%. Its
+gate-level runs fail from the random and all-ones starts on the engine's RTL
+check ``engine_lane.sv:351`` (one a-priori tap per cycle), for the same reason
+as above.

@@ -140,3 +140,13 @@ partitions).
      - 0
      - 0
      - FAIL on gate-level simulation
+   * - `engine_whole_signoff <engine_whole_signoff.rst>`__
+     - feeder
+     - whole sign-off
+     - 76,779
+     - +17.3
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - FAIL on gate-level simulation

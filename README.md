@@ -14,9 +14,9 @@ partitions.
 **Status: not signed off.** The feeder and engine are routed to GDS with
 clean detailed routes and pass sign-off's timing, layout and deck groups;
 the top has a clock tree and misses setup by 50.4 ps, and its detailed route
-does not converge yet. The engine's first whole sign-off run passed every
-check but gate-level simulation, which stops at time 0 on an RTL check in the
-top (see [runs/engine_whole_signoff.rst](runs/engine_whole_signoff.rst)).
+does not converge yet. The first whole sign-off runs of the engine and the feeder passed every
+check but gate-level simulation, which stops on RTL checks that read state
+before the random-start reset has acted (see [runs/engine_whole_signoff.rst](runs/engine_whole_signoff.rst)).
 
 Placement figures come from the CI run of commit df00a50 from a clean
 checkout, routing and top clock-tree figures from the CI run of 98c08aa
@@ -38,7 +38,7 @@ of both are those of this commit.
 | routed timing, every corner and mode | met | engine +23.7 ps setup (SS), +12.3 ps hold (FF); feeder +17.3 / +11.6 ps; top -50.4 ps setup after its clock tree, -64.9 ps in a trial route | [routing](runs/routing_first.rst) |
 | clock skew and clock-pin slew | sign-off limits | engine 17.8 ps, 33.9 ps; feeder 15.9 ps, 34.3 ps | [routing](runs/routing_first.rst) |
 | router DRC, sign-off DRC and LVS | clean | partitions clean (DRC on the deck's sample windows); top not judged | [routing](runs/routing_first.rst) |
-| static IR drop | at most 3% per rail (1.5% per level) | engine 0.72% (fed over its M6 pins, not yet at the top's M7 crossings); others not measured | [engine sign-off](runs/engine_whole_signoff.rst) |
+| static IR drop | at most 3% per rail (1.5% per level) | engine 0.72%, feeder 0.58% (fed over their M6 pins, not yet at the top's M7 crossings); top not measured | [engine sign-off](runs/engine_whole_signoff.rst) |
 | equivalence of the last netlist with the RTL | proved | proved for the routed feeder and engine and the placed top | `make verify-LEVEL` |
 | scan | full scan, chains flushed | two chains per partition and two at the top; every chain flushed | `make verify-LEVEL` |
 
@@ -54,8 +54,8 @@ engine, and equivalence and scan flush of the last netlists.
 Open, each with its figure or cause in `signoff/pending`: the top's setup
 (the balance of its clock tree against the partitions' insertion delay, and
 the spine hops of review finding R7) and its detailed route, gate-level
-simulation (an RTL check of the top fires before its reset acts), whole
-sign-off runs of the feeder and the top, IR drop fed at the top's M7
+simulation (an RTL check of the top fires before its reset acts), a whole
+sign-off run of the top, IR drop fed at the top's M7
 crossings, flat timing on routed data, coverage (held from RTL
 freeze on), RTL freeze itself, and the ECO revision. The feeder is about
 twice the planned 40,000 instances.
