@@ -54,7 +54,7 @@ engine, and equivalence and scan flush of the last netlists.
 Open, each with its figure or cause in `signoff/pending`: the top's setup
 (the balance of its clock tree against the partitions' insertion delay, and
 the spine hops of review finding R7) and its detailed route, gate-level
-simulation (an RTL check of the top fires before its reset acts), a whole
+simulation (RTL checks fire before the random-start reset acts), a whole
 sign-off run of the top, IR drop fed at the top's M7
 crossings, flat timing on routed data, coverage (held from RTL
 freeze on), RTL freeze itself, and the ECO revision. The feeder is about
