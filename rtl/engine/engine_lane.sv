@@ -343,12 +343,25 @@ module engine_lane #(
     end
   end
 
-  metric_write_after_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // CHECK START
+  // Every register, the reset synchronizer's too, may start at any value, so the checks
+  // below hold from the first cycle after the synchronized reset has been seen low.
+  logic reset_seen;
+  logic checks_on;
+  initial reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  assign checks_on = reset_seen && rst_n === 1'b1;
+
+  metric_write_after_read: assert property (@(posedge clk) disable iff (!checks_on)
     metric_wen |-> !metric_unread[metric_waddr]);
-  metric_read_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  metric_read_after_write: assert property (@(posedge clk) disable iff (!checks_on)
     metric_ren |-> metric_unread[metric_raddr]);
-  apriori_one_tap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(early_match && late_match));
-  apriori_with_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  apriori_one_tap: assert property (@(posedge clk) disable iff (!checks_on) !(early_match && late_match));
+  apriori_with_step: assert property (@(posedge clk) disable iff (!checks_on)
     apriori_taken |-> in_valid);
+`endif
 
 endmodule

@@ -95,6 +95,19 @@ module extrinsic_sequencer #(
     at_most_one = count <= 1;
   endfunction
 
-  read_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) at_most_one(read_request));
+`ifndef SYNTHESIS
+  // CHECK START
+  // Every register, the reset synchronizer's too, may start at any value, so the checks
+  // below hold from the first cycle after the synchronized reset has been seen low.
+  logic reset_seen;
+  logic checks_on;
+  initial reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  assign checks_on = reset_seen && rst_n === 1'b1;
+
+  read_once: assert property (@(posedge clk) disable iff (!checks_on) at_most_one(read_request));
+`endif
 
 endmodule

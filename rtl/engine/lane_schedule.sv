@@ -255,27 +255,40 @@ module lane_schedule #(
     read_drop             <= reversal_read_next[1] ? out_drop[1] : out_drop[0];
   end
 
+`ifndef SYNTHESIS
+  // CHECK START
+  // Every register, the reset synchronizer's too, may start at any value, so the checks
+  // below hold from the first cycle after the synchronized reset has been seen low.
+  logic reset_seen;
+  logic checks_on;
+  initial reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  assign checks_on = reset_seen && rst_n === 1'b1;
+
   // FIXED ACCESS CYCLES
   // The threads' spans run on opposite parities, so no port below is ever asked for twice.
   for (genvar h = 0; h < 2; h++) begin : g_bank_check
-    bank_write_warmup: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    bank_write_warmup: assert property (@(posedge clk) disable iff (!checks_on)
       !(bank_write_next[h] && warmup_read_next[h]));
-    bank_write_backward: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    bank_write_backward: assert property (@(posedge clk) disable iff (!checks_on)
       !(bank_write_next[h] && backward_read_next[h]));
-    bank_warmup_backward: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    bank_warmup_backward: assert property (@(posedge clk) disable iff (!checks_on)
       !(warmup_read_next[h] && backward_read_next[h]));
   end
 
-  metric_write_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&metric_write_next));
-  metric_read_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&metric_read_next));
-  forward_load_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&forward_load_next));
-  warmup_load_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&warmup_load_next));
-  backward_load_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&backward_load_next));
-  warmup_step_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  metric_write_once: assert property (@(posedge clk) disable iff (!checks_on) !(&metric_write_next));
+  metric_read_once: assert property (@(posedge clk) disable iff (!checks_on) !(&metric_read_next));
+  forward_load_once: assert property (@(posedge clk) disable iff (!checks_on) !(&forward_load_next));
+  warmup_load_once: assert property (@(posedge clk) disable iff (!checks_on) !(&warmup_load_next));
+  backward_load_once: assert property (@(posedge clk) disable iff (!checks_on) !(&backward_load_next));
+  warmup_step_once: assert property (@(posedge clk) disable iff (!checks_on)
     !(|warmup_high_next && |warmup_low_next) && !(&warmup_high_next) && !(&warmup_low_next));
-  backward_step_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  backward_step_once: assert property (@(posedge clk) disable iff (!checks_on)
     !(|backward_high_next && |backward_low_next) && !(&backward_high_next) && !(&backward_low_next));
-  reversal_write_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&reversal_write_next));
-  reversal_read_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&reversal_read_next));
+  reversal_write_once: assert property (@(posedge clk) disable iff (!checks_on) !(&reversal_write_next));
+  reversal_read_once: assert property (@(posedge clk) disable iff (!checks_on) !(&reversal_read_next));
+`endif
 
 endmodule

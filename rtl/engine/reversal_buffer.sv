@@ -69,8 +69,21 @@ module reversal_buffer #(
     at_most_one = count <= 1;
   endfunction
 
-  write_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) at_most_one(write_request));
-  write_after_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wen |-> !unread[waddr]);
-  read_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ren |-> unread[raddr]);
+`ifndef SYNTHESIS
+  // CHECK START
+  // Every register, the reset synchronizer's too, may start at any value, so the checks
+  // below hold from the first cycle after the synchronized reset has been seen low.
+  logic reset_seen;
+  logic checks_on;
+  initial reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  assign checks_on = reset_seen && rst_n === 1'b1;
+
+  write_once: assert property (@(posedge clk) disable iff (!checks_on) at_most_one(write_request));
+  write_after_read: assert property (@(posedge clk) disable iff (!checks_on) wen |-> !unread[waddr]);
+  read_after_write: assert property (@(posedge clk) disable iff (!checks_on) ren |-> unread[raddr]);
+`endif
 
 endmodule

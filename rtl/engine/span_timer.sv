@@ -90,12 +90,25 @@ module span_timer (
     end
   end
 
+`ifndef SYNTHESIS
+  // CHECK START
+  // Every register, the reset synchronizer's too, may start at any value, so the checks
+  // below hold from the first cycle after the synchronized reset has been seen low.
+  logic reset_seen;
+  logic checks_on;
+  initial reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  assign checks_on = reset_seen && rst_n === 1'b1;
+
   // SPAN SPACING
   // A lane-thread's spans start at least 512 cycles apart, so each counter is idle when reloaded.
-  front_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> !front_active);
-  middle_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  front_free: assert property (@(posedge clk) disable iff (!checks_on) start |-> !front_active);
+  middle_free: assert property (@(posedge clk) disable iff (!checks_on)
     (front_active && front_age == MIDDLE_FIRST - 10'd1) |-> !middle_active);
-  out_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  out_free: assert property (@(posedge clk) disable iff (!checks_on)
     (middle_active && middle_age == OUT_FIRST - 10'd1) |-> !out_active);
+`endif
 
 endmodule

@@ -199,13 +199,26 @@ module feeder_lane (
   assign busy = seq_active != 2'b00 || tag[1].valid || tag[2].valid || tag[3].valid ||
                 tag[4].valid || tag[5].valid;
 
+`ifndef SYNTHESIS
+  // CHECK START
+  // Every register, the reset synchronizer's too, may start at any value, so the checks
+  // below hold from the first cycle after the synchronized reset has been seen low.
+  logic reset_seen;
+  logic checks_on;
+  initial reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  assign checks_on = reset_seen && rst_n === 1'b1;
+
   // CHECKS
   // Reads of the two threads never meet, and a read never meets a queued write.
-  read_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_collision: assert property (@(posedge clk) disable iff (!checks_on)
     !(seq_read_soon[0] && seq_read_soon[1]));
-  step_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  step_collision: assert property (@(posedge clk) disable iff (!checks_on)
     !(seq_step[0] && seq_step[1]));
-  write_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  write_collision: assert property (@(posedge clk) disable iff (!checks_on)
     !(read_q && bank_write));
+`endif
 
 endmodule

@@ -149,11 +149,24 @@ module feeder_write_queue (
     end
   end
 
+`ifndef SYNTHESIS
+  // CHECK START
+  // Every register, the reset synchronizer's too, may start at any value, so the checks
+  // below hold from the first cycle after the synchronized reset has been seen low.
+  logic reset_seen;
+  logic checks_on;
+  initial reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  assign checks_on = reset_seen && rst_n === 1'b1;
+
   // CHECKS
   // A full queue must never take another word, not even into an entry that
   // retires in the same cycle, whose data may still be on a write bus. The rate
   // rule keeps the queue at about five words.
-  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_overflow: assert property (@(posedge clk) disable iff (!checks_on)
     !(push && count == 4'd8));
+`endif
 
 endmodule

@@ -83,12 +83,25 @@ module apr_due_tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+`ifndef SYNTHESIS
+  // CHECK START
+  // Every register, the reset synchronizer's too, may start at any value, so the checks
+  // below hold from the first cycle after the synchronized reset has been seen low.
+  logic reset_seen;
+  logic checks_on;
+  initial reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  assign checks_on = reset_seen && rst_n === 1'b1;
+
+  always @(posedge clk) begin
+    if (checks_on) begin
       assert ((launch_lanes & (launch_lanes - 8'd1)) == 8'd0);
       assert (!launch || !entry_active[launch_entry]);
     end
   end
+`endif
 
   // ANNOUNCEMENT
   always_ff @(posedge clk) begin

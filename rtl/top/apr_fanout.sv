@@ -143,12 +143,25 @@ module apr_fanout (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+`ifndef SYNTHESIS
+  // CHECK START
+  // Every register, the reset synchronizer's too, may start at any value, so the checks
+  // below hold from the first cycle after the synchronized reset has been seen low.
+  logic reset_seen;
+  logic checks_on;
+  initial reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  assign checks_on = reset_seen && rst_n === 1'b1;
+
+  always @(posedge clk) begin
+    if (checks_on) begin
       for (int e = 0; e < 4; e++)
         assert ((tap_hits[e] & (tap_hits[e] - 4'd1)) == 4'd0);
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n)

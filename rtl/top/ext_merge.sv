@@ -64,12 +64,25 @@ module ext_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+`ifndef SYNTHESIS
+  // CHECK START
+  // Every register, the reset synchronizer's too, may start at any value, so the checks
+  // below hold from the first cycle after the synchronized reset has been seen low.
+  logic reset_seen;
+  logic checks_on;
+  initial reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  assign checks_on = reset_seen && rst_n === 1'b1;
+
+  always @(posedge clk) begin
+    if (checks_on) begin
       for (int b = 0; b < 4; b++)
         assert ((index_hits[b] & (index_hits[b] - 4'd1)) == 4'd0);
     end
   end
+`endif
 
   // HOLD LINES
   // Beats 0, 1 and 2 wait 12, 8 and 4 cycles for beat 3 of their word.
