@@ -27,8 +27,22 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-clock_tree_synthesis -root_buf [setting cts root_buffer] -buf_list [setting cts buffers] \
-  -max_skew [setting cts max_skew]
+# At the top the clock port drives a designed trunk, and the tree builder builds only
+# the trees under its register taps and the other clocks (clock_trunk.tcl).
+if {[dict exists $settings cts trunk]} {
+  source [file join $flow_dir clock_trunk.tcl]
+  set tree_nets [lmap net $group_nets {$net getName}]
+  foreach port [trunk other_clocks] {
+    lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+  }
+  clock_tree_synthesis -clk_nets $tree_nets -root_buf [setting cts root_buffer] \
+    -buf_list [setting cts buffers] -max_skew [setting cts max_skew]
+  balance_trunk
+  close $report
+} else {
+  clock_tree_synthesis -root_buf [setting cts root_buffer] -buf_list [setting cts buffers] \
+    -max_skew [setting cts max_skew]
+}
 
 # SRAMS ON THE REGISTER TREE
 proc is_flop_clock {iterm} {

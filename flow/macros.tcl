@@ -118,7 +118,11 @@ if {[llength $row] > 0} {
     set row_height_max [expr {max($row_height_max, $height)}]
   }
   set x [snap [expr {$core_left + ($core_right - $core_left - $row_width) / 2.0}] $site_width]
-  set y [snap [expr {$core_bottom + ($core_top - $core_bottom - $row_height_max) / 2.0}] $row_height]
+  # The row stands at a share of the free height above the core's bottom (half by
+  # default). At the top the south corridor carries the whole spine and is made the
+  # taller one.
+  set share [expr {[dict exists $settings macros row_position] ? [setting macros row_position] : 0.5}]
+  set y [snap [expr {$core_bottom + ($core_top - $core_bottom - $row_height_max) * $share}] $row_height]
   foreach placement $row {
     set inst [dict get $placement inst]
     lassign [macro_size $inst] width height

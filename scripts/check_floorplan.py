@@ -347,21 +347,44 @@ class Checker:
         halo = self.settings["macros"]["halo"]
         counted = 0
         for rule in self.settings.get("regions", []):
-            anchors = [name for name in self.boxes if self.is_macro(name) and re.search(rule["under"], plain(name))]
+            if "box" in rule:
+                fx0, fy0, fx1, fy1 = rule["box"]
+                width = self.core[2] - self.core[0]
+                height = self.core[3] - self.core[1]
+                region = (self.core[0] + fx0 * width - 0.01, self.core[1] + fy0 * height - 0.01,
+                          self.core[0] + fx1 * width + 0.01, self.core[1] + fy1 * height + 0.01)
+                members = [name for name in self.boxes if not self.is_macro(name) and re.search(rule["cells"], plain(name))]
+                if not members:
+                    problems.append(f"no cells match {rule['cells']}")
+                for name in members:
+                    if not inside(self.boxes[name], region):
+                        problems.append(f"{name} lies outside its region {rule['box']}")
+                counted += len(members)
+                continue
+            pattern = rule.get("over", rule.get("under"))
+            anchors = [name for name in self.boxes if self.is_macro(name) and re.search(pattern, plain(name))]
             if len(anchors) != 1:
-                problems.append(f"{len(anchors)} partitions match {rule['under']}")
+                problems.append(f"{len(anchors)} partitions match {pattern}")
                 continue
             anchor = self.boxes[anchors[0]]
-            top = anchor[1] - halo
             band = self.settings.get("regions_band")
-            bottom = self.core[1] if band is None else max(self.core[1], top - band)
-            region = (anchor[0], bottom, anchor[2], top)
+            if "over" in rule:
+                bottom = anchor[3] + halo
+                region = (anchor[0], bottom, anchor[2], bottom + band)
+            elif rule.get("at_core_edge"):
+                bottom = self.core[1]
+                top = anchor[1] - halo if band is None else min(anchor[1] - halo, bottom + band)
+                region = (anchor[0], bottom, anchor[2], top)
+            else:
+                top = anchor[1] - halo
+                bottom = self.core[1] if band is None else max(self.core[1], top - band)
+                region = (anchor[0], bottom, anchor[2], top)
             members = [name for name in self.boxes if not self.is_macro(name) and re.search(rule["cells"], plain(name))]
             if not members:
                 problems.append(f"no cells match {rule['cells']}")
             for name in members:
                 if not inside(self.boxes[name], region):
-                    problems.append(f"{name} lies outside its band of the corridor under {anchors[0]}")
+                    problems.append(f"{name} lies outside its band of the corridor {'over' if 'over' in rule else 'under'} {anchors[0]}")
             counted += len(members)
         self.result("regions", problems, f"{counted} cells in {len(self.settings.get('regions', []))} regions")
 
