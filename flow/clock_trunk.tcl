@@ -7,7 +7,9 @@
 # gets a tap buffer of its own; each group of the top's registers gets a tap whose net
 # the tree builder takes as a root. The taps are then delayed so that every group's mean
 # arrival meets the partitions' registers, whose latency inside is the insertion delay
-# of their timing views (max_clock_tree_path at the slew that reaches their pin).
+# of their timing views (max_clock_tree_path at the slew that reaches their pin). A group
+# may be given an offset: the spine banks of the far engines are clocked later, which
+# lends the long hop from the feeder time that the short hop into the engine has spare.
 
 set trunk [setting cts trunk]
 proc trunk {key} {
@@ -366,6 +368,15 @@ proc report_targets {title values} {
 # BALANCE
 # Each target short of the latest gets delay cells ahead of its tap buffer, so the tap
 # still drives its partition pin or tree with its own slew.
+proc target_offset {label} {
+  set offsets [expr {[dict exists $::trunk offsets] ? [trunk offsets] : {}}]
+  return [expr {[dict exists $offsets $label] ? [dict get $offsets $label] : 0.0}]
+}
+
+proc aligned {values label} {
+  return [expr {[lindex [dict get $values $label] 0] - [target_offset $label]}]
+}
+
 proc balance_trunk {} {
   set step [dict create]
   set added [dict create]
@@ -376,13 +387,13 @@ proc balance_trunk {} {
   set values [measure_targets]
   report_targets "before balancing" $values
   for {set round 1} {$round <= [trunk rounds]} {incr round} {
-    set latest [tcl::mathfunc::max {*}[lmap {label value} $values {lindex $value 0}]]
+    set latest [tcl::mathfunc::max {*}[lmap {label value} $values {aligned $values $label}]]
     set changed 0
     set before $values
     set inserted [dict create]
     foreach target $::targets {
       lassign $target label buffer kind what
-      set deficit [expr {$latest - [lindex [dict get $values $label] 0]}]
+      set deficit [expr {$latest - [aligned $values $label]}]
       set count [expr {int(floor($deficit / [dict get $step $label]))}]
       if {$deficit <= [trunk tolerance] || $count < 1} {
         continue
@@ -409,7 +420,7 @@ proc balance_trunk {} {
     report_targets "after round $round" $values
   }
   puts $::report "\ndelay cells added: $added"
-  set latest [tcl::mathfunc::max {*}[lmap {label value} $values {lindex $value 0}]]
-  set earliest [tcl::mathfunc::min {*}[lmap {label value} $values {lindex $value 0}]]
-  puts $::report [format "spread of the targets: %.1f ps" [expr {$latest - $earliest}]]
+  set latest [tcl::mathfunc::max {*}[lmap {label value} $values {aligned $values $label}]]
+  set earliest [tcl::mathfunc::min {*}[lmap {label value} $values {aligned $values $label}]]
+  puts $::report [format "spread of the targets, offsets taken off: %.1f ps" [expr {$latest - $earliest}]]
 }
