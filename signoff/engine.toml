@@ -1,4 +1,4 @@
-include = "signoff/engine.limits.toml"
+include = ["signoff/engine.limits.toml", "signoff/engine.sources.toml"]
 design = "designs/engine.json"
 
 [files]
@@ -35,6 +35,8 @@ load_ff = 5.0
 # Each 64x256 bank counts 6 mW in all at 1.35 GHz. Its Liberty already gives about 3.7 mW, so only the
 # difference is added here. The 128x64 register files get nothing more, because their Liberty alone gives
 # about 7.4 mW against the 4 mW that they count, which makes the drop pessimistic around them.
+# The IR run is fed where the top's M7 straps cross the M6 supply straps, at the points that the
+# included sources file lists. Regenerate it with scripts/ir_sources.py after either layout changes.
 [power]
 macro_mw = { fakeram7_64x256 = 2.3 }
 

@@ -1,4 +1,4 @@
-include = "signoff/feeder.limits.toml"
+include = ["signoff/feeder.limits.toml", "signoff/feeder.sources.toml"]
 design = "designs/feeder.json"
 
 [files]
@@ -44,6 +44,8 @@ load_ff = 5.0
 # POWER
 # Each 64x256 bank counts 6 mW in all at 1.35 GHz. Its Liberty already gives about 3.7 mW, so only the
 # difference is added here.
+# The IR run is fed where the top's M7 straps cross the M6 supply straps, at the points that the
+# included sources file lists. Regenerate it with scripts/ir_sources.py after either layout changes.
 [power]
 macro_mw = { fakeram7_64x256 = 2.3 }
 
