@@ -15,6 +15,9 @@
 #   make verify-LEVEL     equivalence and scan flush of the routed netlist, each with its self-test
 #   make check-cases      the floorplan check must reject each bad case in tests/cases
 #   make ci               all of the above for every level, in build order
+#   make                  hand-off views of every level (GDS, LEF, Liberty, netlist, SPEF)
+#   make signoff          every level to GDS, a whole sign-off run of each, flat timing and the
+#                         target checks; fails if any of them fails
 #   make clean-LEVEL
 #
 # Each stage keeps a sum of its inputs beside its results and runs again only when that
@@ -25,14 +28,20 @@ THREADS  := 4
 BUILD    := build
 PYTHON   := python3
 
-# The top's detailed route does not converge yet (runs/routing_first.rst), so its flow stops
-# after the clock tree and its equivalence and scan flush judge the placed netlist.
-detector_LAST          := cts
-FINAL_NETLIST_detector := $(BUILD)/detector/place/placed.v
-FINAL_LAYOUT_detector  := $(BUILD)/detector/place/placed.def
+SIGNOFF_THREADS := 8
+
+# Layout runs repeat exactly only at a fixed thread count: the partitions run at 4 and the
+# top at 8.
+$(BUILD)/detector/%: private THREADS := 8
+
+# HAND-OFF VIEWS
+# Every level's GDS, netlist, SPEF and DEF (build/LEVEL/route/), and the partitions' LEF
+# and timing views (build/LEVEL/views/). The constraints are constraints/LEVEL_MODE.sdc.
+all: $(foreach level,$(LEVELS),gds-$(level)) views-feeder views-engine
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/flat.mk
 include tools/xcheck.mk
 
 # KIT
@@ -102,7 +111,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: FORCE ci check-cases slack-selftest $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
+.PHONY: FORCE all signoff ir-sources-check ci check-cases slack-selftest $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
         cts-$(level) route-$(level) gds-$(level) views-$(level) check-$(level) image-$(level) signoff-$(level) early-$(level) slack-$(level) flow-$(level) verify-$(level) clean-$(level))
 FORCE:
 
@@ -143,7 +152,7 @@ $(BUILD)/$(1)/floorplan/inputs.sum: $(BUILD)/$(1)/synth/synth.v $$(foreach block
 $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sum
 	@echo "floorplan of $(1)"
 	@$$($(1)_FLOW) WORK_DIR=$$(@D) NETLIST=$(BUILD)/$(1)/synth/synth.v \
-	  $(PNR_RUN) flow/floorplan.tcl > $$(@D)/floorplan.log 2>&1 || { tail -20 $$(@D)/floorplan.log; exit 1; }
+	  $$(PNR_RUN) flow/floorplan.tcl > $$(@D)/floorplan.log 2>&1 || { tail -20 $$(@D)/floorplan.log; exit 1; }
 	@cat $$(@D)/floorplan.rpt
 
 # PLACEMENT
@@ -153,19 +162,19 @@ $(BUILD)/$(1)/place/inputs.sum: $(BUILD)/$(1)/floorplan/floorplan.odb FORCE
 $(BUILD)/$(1)/place/placed.def: $(BUILD)/$(1)/place/inputs.sum
 	@echo "placement of $(1)"
 	@$$($(1)_FLOW) WORK_DIR=$$(@D) FLOORPLAN=$(BUILD)/$(1)/floorplan/floorplan.odb \
-	  $(PNR_RUN) flow/place.tcl > $$(@D)/place.log 2>&1 || { tail -20 $$(@D)/place.log; exit 1; }
+	  $$(PNR_RUN) flow/place.tcl > $$(@D)/place.log 2>&1 || { tail -20 $$(@D)/place.log; exit 1; }
 	@cat $$(@D)/scan.rpt
 	@head -2 $$(@D)/timing.rpt
 
 # CLOCK TREE
 $(BUILD)/$(1)/cts/inputs.sum: $(BUILD)/$(1)/place/placed.def FORCE
-	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/cts.tcl \
+	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/clock_trunk.tcl \
 	  $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_fast.lib),$(FAST_LIBS))
 
 $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sum
 	@echo "clock tree of $(1)"
 	@$$($(1)_FLOW) WORK_DIR=$$(@D) PLACED=$(BUILD)/$(1)/place/placed.odb \
-	  $(PNR_RUN) flow/cts.tcl > $$(@D)/cts.log 2>&1 || { tail -20 $$(@D)/cts.log; exit 1; }
+	  $$(PNR_RUN) flow/cts.tcl > $$(@D)/cts.log 2>&1 || { tail -20 $$(@D)/cts.log; exit 1; }
 	@head -12 $$(@D)/cts.rpt
 
 # ROUTING AND FILL
@@ -175,10 +184,10 @@ $(BUILD)/$(1)/route/inputs.sum: $(BUILD)/$(1)/cts/cts.odb FORCE
 $(BUILD)/$(1)/route/final.def: $(BUILD)/$(1)/route/inputs.sum
 	@echo "routing of $(1)"
 	@$$($(1)_FLOW) WORK_DIR=$$(@D) CTS_DB=$(BUILD)/$(1)/cts/cts.odb \
-	  $(PNR_RUN) flow/route.tcl > $$(@D)/route.log 2>&1 || { tail -20 $$(@D)/route.log; exit 1; }
+	  $$(PNR_RUN) flow/route.tcl > $$(@D)/route.log 2>&1 || { tail -20 $$(@D)/route.log; exit 1; }
 	@grep -E '^Total +[0-9]' $$(@D)/route.log | sed 's/^/global route /'
 	@$$($(1)_FLOW) WORK_DIR=$$(@D) ROUTED_DB=$$(@D)/route.odb \
-	  $(PNR_RUN) flow/finish.tcl > $$(@D)/finish.log 2>&1 || { tail -20 $$(@D)/finish.log; exit 1; }
+	  $$(PNR_RUN) flow/finish.tcl > $$(@D)/finish.log 2>&1 || { tail -20 $$(@D)/finish.log; exit 1; }
 	@head -12 $$(@D)/final.rpt
 	@BLOCK_LEFS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef)" DEF=$$@ \
 	IMAGE=$$(@D)/$(1).png QT_QPA_PLATFORM=offscreen \
@@ -205,7 +214,7 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sum
 	@echo "views of $(1)"
 	@$$(foreach corner,$(CORNERS),$$($(1)_FLOW) WORK_DIR=$$(@D) ROUTED_DB=$(BUILD)/$(1)/route/final.odb CORNER=$$(corner) \
 	  CORNER_LIBS="$$($$(corner)_LIBS)" \
-	  $(PNR_RUN) flow/views.tcl > $$(@D)/views_$$(corner).log 2>&1 || { tail -20 $$(@D)/views_$$(corner).log; exit 1; };)
+	  $$(PNR_RUN) flow/views.tcl > $$(@D)/views_$$(corner).log 2>&1 || { tail -20 $$(@D)/views_$$(corner).log; exit 1; };)
 
 # CHECKS AND PICTURES
 check-$(1): $(BUILD)/$(1)/place/placed.def
@@ -218,7 +227,7 @@ image-$(1): $(BUILD)/$(1)/place/placed.def
 	  openroad -no_init -exit flow/image.tcl > $(BUILD)/$(1)/place/image.log 2>&1
 
 signoff-$(1):
-	signoff run -j $(THREADS) signoff/$(1).toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci/$(1)
+	signoff run -j $(THREADS) signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/$(1)
 
 slack-$(1): $$(if $$(filter cts,$$($(1)_LAST)),$(BUILD)/$(1)/cts/cts.odb,$(BUILD)/$(1)/route/final.def)
 	@$(PYTHON) scripts/check_slack.py --level $(1) --pending signoff/pending \
@@ -251,6 +260,24 @@ check-cases:
 	$(PYTHON) tests/cases/make_bad_cases.py $(BUILD)/check_cases
 	$(PYTHON) tests/cases/run_cases.py $(BUILD)/check_cases --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
+# IR FEED POINTS
+# The partitions' IR runs are fed at the top's M7 crossings, listed in committed files that
+# must match the layouts just built.
+ir-sources-check: gds-detector
+	$(PYTHON) scripts/ir_sources.py --top $(BUILD)/detector/route/final.def --check signoff/engine.sources.toml $(BUILD)/engine/route/final.def
+	$(PYTHON) scripts/ir_sources.py --top $(BUILD)/detector/route/final.def --check signoff/feeder.sources.toml $(BUILD)/feeder/route/final.def
+
+# SIGN-OFF
+# One whole run at a time, since a run of the top takes most of the memory. Each level's
+# verdict is kept and the next level still runs; flat timing and the targets follow.
+signoff: all ir-sources-check
+	@status=0; for level in $(LEVELS); do \
+	  signoff run -j $(SIGNOFF_THREADS) signoff/$$level.toml --out $(BUILD)/signoff/$$level > $(BUILD)/signoff_$$level.log 2>&1 \
+	    || status=1; tail -n 1 $(BUILD)/signoff_$$level.log; \
+	  grep -qx "SIGNOFF PASS .*\|SIGNOFF PASS" $(BUILD)/signoff_$$level.log || status=1; done; \
+	$(MAKE) flat-timing targets targets-selftest || status=1; \
+	exit $$status
+
 # CI
 ci:
 	$(TOOL_VERSIONS)
@@ -258,5 +285,6 @@ ci:
 	$(MAKE) xcheck xcheck-selftest
 	$(MAKE) -O -j 3 $(foreach level,$(LEVELS),signoff-$(level))
 	$(MAKE) -O -j 2 flow-feeder flow-engine
-	$(MAKE) flow-detector
+	$(MAKE) flow-detector ir-sources-check
 	$(MAKE) -O -j 3 $(foreach level,$(LEVELS),verify-$(level))
+	$(MAKE) flat-timing-selftest

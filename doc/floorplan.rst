@@ -58,13 +58,16 @@ Top outline
 -----------
 
 The top's core is as wide as the row of partitions with a 5 um margin at each end,
-and its height is 0.625 of the width (1.6:1). With the partitions above that is a
-core of 707.89 x 442.26 um (die 712.21 x 446.58 um). The partitions share one south
-edge, and the tallest (the feeder) is centred in the height, so the south corridor
-is 81 um high and the north corridor 81 um above the feeder and 169 um above the
-engines. The top's own cells (11,132 instances, 1,822 um2, synthesized with the
-partitions as black boxes) need little of that. Placement adds about 7,000 buffers,
-most of them repeaters on the spine and the a-priori and extrinsic buses.
+and its height is 0.625 of the width (1.6:1), a core of 707.89 x 442.26 um (die
+712.21 x 446.58 um). The partitions share one south edge. The row stands at 0.72 of
+the free height, so the south corridor is 116 um high, the north corridor 45 um above
+the feeder and 133 um above the engines. The south corridor carries the whole spine,
+1,072 bits out of the feeder's south edge, and with the row centred (an 81 um
+corridor) the spine turned east directly under the feeder's pin edge and the
+detailed route did not converge. The top's own cells (11,132 instances, 1,822 um2,
+synthesized with the partitions as black boxes) need little of the area. Placement
+and repair add about 15,000 buffers, most of them repeaters on the spine and the
+a-priori and extrinsic buses.
 
 Macro placement
 ---------------
@@ -82,8 +85,21 @@ every macro turns that edge towards the logic.
   column, with the logic column between them.
 * Top: the five partitions unturned, in one row.
 
-At the top, each engine's spine register bank is held in the south corridor under
-that engine by an inclusive region as wide as the engine.
+At the top, fences (regions) hold these registers:
+
+* each engine's spine bank in a 45 um band along the core's south edge under its
+  engine, so the spine runs low in the corridor and the hop into the engine is a
+  short vertical one;
+* the a-priori beat registers of each engine in a 45 um band over its north edge;
+* the a-priori input registers, the announcement outputs and the extrinsic output
+  registers in a strip along the east edge's upper half (the north-east corner),
+  beside their pins.
+
+A fence keeps other cells out, so the bands cover only part of each corridor. Fenced
+over the whole corridor under each engine, the banks pushed some 3,200 repeaters into
+the channel mouths. The feeder's spine nets keep to M4 to M7, which halves their
+resistance against the mean of all layers. M6 alone does not have the tracks for
+them.
 
 Rows are cut 2 um around each macro. A soft blockage 6 um deep keeps global
 placement out of the strip in front of each pin edge, so that repair and the hold
@@ -102,13 +118,14 @@ feeder     south    ``clk``, ``rst_n``, ``spine_*``, ``scan_*``     M5
 feeder     north    ``cfg_*``, ``stat_*``                          M5
 detector   west     ``smp_*``                                      M4
 detector   east     ``apr_*``, ``ext_*`` (upper half)               M4
-detector   south    clocks, resets, ring, ``scan_*``, ``test_mode`` M5
+detector   south    ``clk`` (middle), resets, ring, ``scan_*``,     M5
+                    ``test_mode``
 ========== ======== ============================================== =========
 
 Each side takes its ports in name order, spread evenly along its stretch of the
 edge. At the top, each partition's scan inputs and outputs sit on the south edge under
-that partition, and the clocks, resets, ring ports and the top's own chains between
-the feeder and engine 0. The feeder's samples use M6 because the west column of banks
+that partition, ``clk`` at the middle of the edge, and ``ring_clk``, the resets, the
+ring ports and the top's own chains between the feeder and engine 0. The feeder's samples use M6 because the west column of banks
 blocks M1 to M4 behind most of that edge.
 
 Power grid
@@ -120,6 +137,22 @@ horizontal M4 supply bars join the M5 straps that cross them. The top adds M7
 straps 0.544 um wide at a 10.8 um pitch over the whole block, partitions included,
 and joins them to the M6 straps with a via cut pitch of 0.34 by 0.08 um, because the
 default arrays break the V6 spacing rule.
+
+Top clock
+---------
+
+The clock pin drives a trunk of BUFx16f buffers 20 um above the core's south edge,
+one every 140 um, routed on M6 and M7. Each partition's clock pin has a tap buffer of
+its own under it. The top's registers fall into groups: the four spine banks, and the
+north corridor's registers split by the channel nearest to them, each group reached
+by a riser of buffers up its channel. The tree builder builds only the trees under
+the group taps. Every tap is then delayed by BUFx2 cells until each group's mean
+arrival at SS equals the arrival of the partitions' registers, taken as the arrival
+at the partition's clock pin plus the insertion delay of its slow view at the pin's
+slew (about 263 ps for an engine and 287 ps for the feeder). The arrivals are read on
+a global route, since placement estimates price the trunk's wires on the lower
+layers. The spine banks of engines 1 to 3 are clocked 15, 30 and 45 ps later, which
+moves slack from the short hop into the engine to the long hop from the feeder.
 
 Scan
 ----

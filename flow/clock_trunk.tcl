@@ -50,7 +50,8 @@ set net_count 0
 set trunk_nets {}
 proc clock_net {name} {
   global block net_count trunk_nets
-  set net [odb::dbNet_create $block ${name}_[incr net_count]]
+  # Nets and cells get names of their own, since a SPEF node inst:pin must not read as a net.
+  set net [odb::dbNet_create $block ${name}_net_[incr net_count]]
   if {[string match trunk_* $name]} {
     lappend trunk_nets [$net getName]
   }

@@ -35,8 +35,11 @@ if {[dict exists $settings cts trunk]} {
   foreach port [trunk other_clocks] {
     lappend tree_nets [[[$block findBTerm $port] getNet] getName]
   }
+  # Leaf clusters along the north-east strip reached 110 ps of slew at TT (limit 60), so
+  # the slew at the registers is bounded.
   clock_tree_synthesis -clk_nets $tree_nets -root_buf [setting cts root_buffer] \
-    -buf_list [setting cts buffers] -max_skew [setting cts max_skew]
+    -buf_list [setting cts buffers] -max_skew [setting cts max_skew] \
+    -max_sink_slew [setting cts max_sink_slew]
   balance_trunk
   close $report
 } else {

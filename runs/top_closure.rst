@@ -1,0 +1,71 @@
+Closing the top
+===============
+
+The top had a tree built by the tree builder over the whole clock, missed setup
+by 50.4 ps after it, and its detailed route did not converge. These runs took it
+to a clean detailed route with setup and hold met in the flow. Flow figures are
+from the flow's own reports (extracted wires, THREADS=8); sign-off figures are
+from ``signoff run --only`` with the timing groups on the same layouts.
+
+Clock
+-----
+
+The tree builder reached the partitions' clock pins at 465 to 514 ps and the top's
+registers at 711 to 801 ps, through chains of a dozen BUFx12f stages of 45 to 50 ps
+each. With 5% derates on both sides of every path between the top and a
+partition, that latency cost about 70 ps on each port path.
+
+The clock pin moved to the middle of the south edge and now drives a designed
+trunk (floorplan notes, Top clock). Two faults were found on the way:
+
+* Placement estimates price the trunk's 140 um wires on the lower layers, at 75 to
+  112 ps a stage, so the first balancing put up to 32 delay cells on a tap and the
+  latency rose to 1,050 ps. The arrivals are now read on a global route that keeps
+  the trunk on M6 and M7 (about 25 ps a stage after extraction).
+* The trunk's cells and nets were named from two counters with one prefix, so a
+  cell and a net could share a name. Sign-off's extraction then read a SPEF node
+  ``tap_pin_10:24`` as a pin of the cell ``tap_pin_10``, left 16 clock nets without
+  parasitics, and timed the trunk some 60 ps too fast. Nets now end in ``_net_N``.
+
+========================== ============== ==============
+figure (SS, late)          tree builder   trunk
+========================== ============== ==============
+partition clock pins       465 to 514 ps  198 to 230 ps
+top register groups        711 to 801 ps  470 to 535 ps
+spread of the group means  about 130 ps   24 ps
+========================== ============== ==============
+
+Routing
+-------
+
+The south corridor carries the 1,072 spine bits out of the feeder's south edge.
+Each attempt below was judged on its global and detailed route.
+
+=================================================== =================== ====================
+layout                                              global overflow     detailed route
+=================================================== =================== ====================
+banks fenced under each engine's south edge, 36 um  7,000 and more      634 markers (CI)
+spine kept to M6 and M7                             515, 3,954 after    396,000 markers,
+                                                    repair              M6 shorts
+spine kept to M4 to M7                              584, 4,693          90,000 markers in
+                                                                        the channel mouths
+no bank fences                                      376, 82             10,456 markers under
+                                                                        the feeder's SE corner
+row raised to 0.72 of the free height               355, 82             15,753 markers, same
+                                                                        place
+banks fenced along the core's south edge            903, 321            0 markers
+=================================================== =================== ====================
+
+The markers sat within 20 um under the feeder's pin edge: with the banks near the
+partitions, the spine turned east directly below its pins. With the banks fenced
+along the core's south edge, the spine first drops through the corridor and spreads.
+
+Timing
+------
+
+The long hop from the feeder to the banks of engines 2 and 3 was the last to fail
+(-29.1 ps). The bank-to-engine hops had 104 to 137 ps of setup slack, so the banks
+of engines 1 to 3 take a later clock. The a-priori input registers, the
+announcement outputs and the extrinsic outputs sit in a fence at the north-east
+corner beside their pins.
+
