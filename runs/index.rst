@@ -150,3 +150,23 @@ partitions).
      - 0
      - 0
      - FAIL on gate-level simulation
+   * - `engine_signoff_pass <engine_signoff_pass.rst>`__
+     - engine
+     - whole sign-off
+     - 52,255
+     - +23.7
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - every check passes; the only fails were two stale pending rows
+   * - `top_closure <top_closure.rst>`__
+     - detector
+     - routed, GDS (flow)
+     - 26,312 placed
+     - -4.8
+     - -4.8
+     - +10.6 (FF)
+     - 440 / 885
+     - 0
+     - trunk clock, bank fences at the core edge
