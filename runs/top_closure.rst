@@ -69,3 +69,23 @@ of engines 1 to 3 take a later clock. The a-priori input registers, the
 announcement outputs and the extrinsic outputs sit in a fence at the north-east
 corner beside their pins.
 
+Whole sign-off run
+------------------
+
+The top was signed off whole (``-j 6``, about 110 minutes) on the layout of commit
+f7e0bdb, flow setup -4.8 ps and hold +10.6 ps. Setup passed at every corner and
+mode. Gate-level simulation, equivalence, the RTL and structure checks,
+crossings, power, IR, grid, DRC (648 of 3,240 windows) and LVS passed; their FAIL
+lines were pending rows that nothing failed under any more, now removed.
+
+::
+
+    OPEN  slack   fail hold/shift/FF: -0.002202 ns, scan_en to u_ring_reset.stage1/SE
+    OPEN  clocks  fail slew/func/TT: 102.63 ps (at most 60), u_apr_fanout.word[113]/CLK; 86 of 4718 pins over
+                  fail port_skew/func/FF/clk: 0.038232 ns (at most 0.03705); 21 of 399 port registers over
+    OPEN  placement  fail legal: region placement (766): hold buffers inside the north-east fence
+
+The fence fault is fixed in the flow (the finished layout carries no regions) but
+not yet judged by sign-off. The slew and port skew come from the long leaf wires
+of the a-priori input registers in the north-east strip. The routing, macros and
+record results were not read before this record was written.
