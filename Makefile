@@ -117,7 +117,8 @@ FORCE:
 
 define level_rules
 $(1)_SDC   := constraints/$(1)_func.sdc
-$(1)_FLOW  := LEVEL=$(1) TOP=$$($(1)_TOP) FLOW_SETTINGS=flow/settings/$(1).json SDC=$$($(1)_SDC) \
+$(1)_SHIFT_SDC := constraints/$(1)_shift.sdc
+$(1)_FLOW  := LEVEL=$(1) TOP=$$($(1)_TOP) FLOW_SETTINGS=flow/settings/$(1).json SDC=$$($(1)_SDC) SHIFT_SDC=$$($(1)_SHIFT_SDC) \
               BLOCK_LEFS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef)" \
               BLOCK_LIBS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_slow.lib)" \
               FAST_BLOCK_LIBS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_fast.lib)"
@@ -147,7 +148,7 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sum
 # FLOORPLAN
 $(BUILD)/$(1)/floorplan/inputs.sum: $(BUILD)/$(1)/synth/synth.v $$(foreach block,$$($(1)_BLOCKS),views-$$(block)) FORCE
 	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/regions.tcl \
-	  flow/grid.tcl flow/pins.tcl flow/scan_swap.tcl $$(foreach block,$$($(1)_BLOCKS),$$(wildcard $(BUILD)/$$(block)/views/*)),$(CELL_LEFS) $(MACRO_LEFS))
+	  flow/grid.tcl flow/pins.tcl flow/scan_swap.tcl $$(foreach block,$$($(1)_BLOCKS),$$(wildcard $(BUILD)/$$(block)/views/*.lef $(BUILD)/$$(block)/views/*.lib)),$(CELL_LEFS) $(MACRO_LEFS))
 
 $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sum
 	@echo "floorplan of $(1)"
@@ -168,7 +169,7 @@ $(BUILD)/$(1)/place/placed.def: $(BUILD)/$(1)/place/inputs.sum
 
 # CLOCK TREE
 $(BUILD)/$(1)/cts/inputs.sum: $(BUILD)/$(1)/place/placed.def FORCE
-	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/clock_trunk.tcl \
+	$$(call stamp,$$< $$($(1)_SDC) $$($(1)_SHIFT_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/clock_trunk.tcl \
 	  $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_fast.lib),$(FAST_LIBS))
 
 $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sum

@@ -95,7 +95,11 @@ At the top, fences (regions) hold these registers:
   registers in a strip along the east edge's upper half (the north-east corner),
   beside their pins.
 
-A fence keeps other cells out, so the bands cover only part of each corridor. Fenced
+During placement a fence keeps other cells out, so the bands cover only part of each
+corridor. The fences are dropped before the clock tree, and the cells stay where
+placement put them: left in, they kept the tree's buffers out of the north-east
+strip, whose leaves then drove 50 um of wire into it (102.6 ps of clock-pin slew at
+TT against a limit of 60), and repair still legalized hold buffers inside them. Fenced
 over the whole corridor under each engine, the banks pushed some 3,200 repeaters into
 the channel mouths. The feeder's spine nets keep to M4 to M7, which halves their
 resistance against the mean of all layers. M6 alone does not have the tracks for
@@ -146,12 +150,14 @@ one every 140 um, routed on M6 and M7. Each partition's clock pin has a tap buff
 its own under it. The top's registers fall into groups: the four spine banks, and the
 north corridor's registers split by the channel nearest to them, each group reached
 by a riser of buffers up its channel. The tree builder builds only the trees under
-the group taps. Every tap is then delayed by BUFx2 cells until each group's mean
+the group taps. The north-east strip's registers (the a-priori input words, the
+announcement outputs and the extrinsic output registers) form one more group, the
+port registers whose clock sets the budgets of the east ports. Every tap is then delayed by BUFx2 cells until each group's mean
 arrival at SS equals the arrival of the partitions' registers, taken as the arrival
 at the partition's clock pin plus the insertion delay of its slow view at the pin's
 slew (about 263 ps for an engine and 287 ps for the feeder). The arrivals are read on
 a global route, since placement estimates price the trunk's wires on the lower
-layers. The spine banks of engines 1 to 3 are clocked 15, 30 and 45 ps later, which
+layers. The spine banks of engines 1 to 3 are clocked 15, 35 and 55 ps later, which
 moves slack from the short hop into the engine to the long hop from the feeder.
 
 Scan
@@ -167,8 +173,14 @@ chain's scan pins. Each partition has two chains on ``clk``, and the top has one
 ``clk`` (``scan_in[10]``) and one on ``ring_clk`` (``scan_in[11]``). A chain never
 ends on a synchronizer's first stage. Placement repair builds the buffer tree on
 ``scan_en`` (623 buffers in the engine). The SDFH has only QN, so the data inverts at
-each flop of a chain. No lockup latches are inserted yet, although flops behind the
-clock gates share chains with ungated ones.
+each flop of a chain. No chain crosses from one clock to the other, so no chain needs
+a lockup latch. Within ``clk``, flops behind the clock gates share chains with
+ungated ones; the shift from one to the next is a hold check of the ``shift`` mode,
+timed with the clock trees as built. At the top the functional constraints hold
+``scan_en`` at 0, so after the tree's functional repair a last pass reads the
+``shift`` constraints and repairs hold there (10 ps margin); in the build that
+introduced it, 135 endpoints were under that margin on placement estimates and the
+pass added 128 hold buffers.
 
 Placement
 ---------

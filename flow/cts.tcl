@@ -9,6 +9,18 @@ set_layers
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
+# FENCES
+# The regions guide placement only. Left in, they kept the tree's buffers out of the
+# north-east strip, so that its leaves drove 50 um of wire into it (102.6 ps of slew at
+# TT, limit 60), and took in hold buffers that belong to none of them. They are dropped
+# before the tree; the cells stay where placement put them.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of
 # the registers. Their clock pins are taken off the net here and put back on the register
@@ -187,5 +199,24 @@ report_clock_skew -hold >> $work_dir/cts.rpt
 report_checks -path_delay max -group_path_count 5 -format full > $work_dir/timing.rpt
 report_checks -path_delay min -group_path_count 5 -format full >> $work_dir/timing.rpt
 report_net -connections [get_nets -of_objects [get_ports scan_en]] > $work_dir/scan_en.rpt
+
+# SHIFT MODE HOLD
+# The functional constraints hold scan_en at 0, so the enable's own paths to the scan
+# pins are timed only in the shift mode, where the top missed hold by 2.2 ps at FF
+# (scan_en to the ring reset synchronizer). Those paths are repaired here under the shift
+# constraints. Reading them drops the functional ones, so this comes after the stage's
+# reports (which are functional) and the routing stage starts again from the functional
+# constraints; shift_hold.rpt holds the pass's own figures.
+if {[dict exists $settings cts shift_hold_margin]} {
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  estimate_parasitics -placement
+  report_worst_slack -min > $work_dir/shift_hold.rpt
+  repair_timing -hold -hold_margin [setting cts shift_hold_margin]
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+  report_worst_slack -min >> $work_dir/shift_hold.rpt
+  report_checks -path_delay min -group_path_count 3 -format full >> $work_dir/shift_hold.rpt
+}
 
 write_db $work_dir/cts.odb

@@ -5,17 +5,7 @@ set ::clock_tree_built 1
 read_timing_setup
 set_propagated_clock [all_clocks]
 
-# FENCES
-# The regions guided placement only. Hold and repair buffers added after it were legalized
-# without them, and the placement check reads a non-member inside a region as a fault, so
-# the finished layout carries none.
 set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
 
 # FILL
 # Plain fillers only: decap cells put in after routing can come too close to the wires.
