@@ -69,6 +69,27 @@ synthesized with the partitions as black boxes) need little of the area. Placeme
 and repair add about 15,000 buffers, most of them repeaters on the spine and the
 a-priori and extrinsic buses.
 
+Outlines at RTL freeze
+----------------------
+
+The RTL is frozen at commit 74d77b8, the last change to ``rtl/``: every level has
+been routed to GDS, proved equal to it and taken through a whole sign-off run, and
+the coverage bar (90% of lines and branches over all runs) is met at every level by
+sign-off's ``coverage`` check, which runs in CI. From here on an RTL change needs a
+reason from a report, a review or a failing test, and is named as such in its
+commit. The outlines below are fixed with it (die sizes from the routed DEFs).
+
+========== ======================= ============ ===========
+level      die (width x height)    area         aspect
+========== ======================= ============ ===========
+engine     129.114 x 192.510 um    24,855.7 um2 1:1.49
+feeder     141.642 x 281.070 um    39,811.3 um2 1:1.98
+detector   712.422 x 446.850 um    318,345.8 um2 1.59:1
+========== ======================= ============ ===========
+
+The block's area holds the five partitions (4 x 24,855.7 + 39,811.3 = 139,234.3
+um2, 43.7% of the die), the channels between them and the top's corridors.
+
 Macro placement
 ---------------
 
@@ -157,8 +178,11 @@ arrival at SS equals the arrival of the partitions' registers, taken as the arri
 at the partition's clock pin plus the insertion delay of its slow view at the pin's
 slew (about 263 ps for an engine and 287 ps for the feeder). The arrivals are read on
 a global route, since placement estimates price the trunk's wires on the lower
-layers. The spine banks of engines 1 to 3 are clocked 15, 35 and 55 ps later, which
-moves slack from the short hop into the engine to the long hop from the feeder.
+layers. The spine banks of engines 1 to 3 are clocked 30, 55 and 80 ps later, which
+moves slack from the short hop into the engine to the long hop from the feeder. With
+15, 35 and 55 ps, flat timing on the layout built after the fences were dropped gave
+the feeder-to-bank hops -0.7, -6.0 and -15.1 ps at SS, while the hops from each bank
+into its engine kept 108 to 171 ps and hold at FF kept more than 69 ps on both hops.
 
 Scan
 ----

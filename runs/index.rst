@@ -170,3 +170,23 @@ partitions).
      - 440 / 885
      - 0
      - trunk clock, bank fences at the core edge
+   * - `feeder_signoff_pass <feeder_signoff_pass.rst>`__
+     - feeder
+     - whole sign-off
+     - 76,779
+     - +17.3
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS feeder
+   * - `top_closure <top_closure.rst>`__ (fences dropped, shift hold, later bank clocks)
+     - detector
+     - routed, GDS (flow), flat timing
+     - 25,962 placed
+     - +5.8 (flat +1.0)
+     - 0
+     - +10.1 (flat +2.4, FF)
+     - 5 / 2
+     - 0
+     - whole sign-off not made on this layout

@@ -89,3 +89,35 @@ The fence fault is fixed in the flow (the finished layout carries no regions) bu
 not yet judged by sign-off. The slew and port skew come from the long leaf wires
 of the a-priori input registers in the north-east strip. The routing, macros and
 record results were not read before this record was written.
+
+Fences, shift-mode hold and later bank clocks
+---------------------------------------------
+
+Three changes answer that run. The placement fences are dropped before the clock
+tree, since they kept the tree's buffers out of the north-east strip; the strip's
+registers now arrive within 493.5 to 504.4 ps at SS in the trunk report (493.8 to
+561.9 before). After the tree's functional repair the top repairs hold once more
+under the shift constraints (10 ps margin), which the functional SDC cannot see with
+``scan_en`` held at 0. With only those two changes the flow ended at -19.85 ps
+(feeder to the bank of engine 2) and flat timing put the feeder-to-bank hops of
+engines 1 to 3 at -0.7, -6.0 and -15.1 ps at SS, with 108 to 171 ps left on the
+hops from each bank into its engine; the banks' later clocks went from 15, 35 and
+55 ps to 30, 55 and 80 ps.
+
+Layout built at commit 54663ac plus the new offsets (the commit that carries this
+record), top at 8 threads, 24.5 minutes from floorplan to GDS:
+
+::
+
+    flow (final.rpt)   cells 25,962, setup +5.84 ps, hold +10.10 ps, global route 5 / 2 overflow,
+                       detailed route 0 markers
+    flat timing        func SS worst setup +0.98 ps, func FF worst hold +2.42 ps, shift passes;
+                       feeder->bank +63.6 to +102.8 ps (SS), bank->engine +57.8 to +176.6 ps (SS),
+                       hold on both hops at FF +73.7 ps or more; FLAT TIMING PASS
+    targets            channels, SLVT (top 19.7%, feeder 20.1%, engine 19.3%), utilization
+                       (66.0% each partition), clock insertion across levels: TARGETS PASS
+    sign-off           placement alone: PASS (4 of 4). The whole run of this layout has not
+                       been made; a run of the macros check alone was stopped unfinished.
+
+The feeder's whole run on its layout (unchanged by these commits) ended in SIGNOFF
+PASS feeder, 27 checks passed (``-j 6``, 28 minutes, recorded in signoff.csv).

@@ -11,32 +11,38 @@ partitions.
 
 ![detector after routing](runs/images/detector_routed.png)
 
-**Status: not signed off.** Every level is routed to GDS. The engine passes
-every check of a whole sign-off run (its only FAIL lines were two pending rows
-that nothing failed under any more, now removed). The top routes with a clean
-detailed route and meets hold; its whole sign-off run on that layout passed setup at every corner, DRC (sample windows), LVS, IR, equivalence, gate-level simulation and the rest, and is open on 2.2 ps of hold in shift mode, clock-pin slew in the north-east strip and port skew there. The feeder's last whole run
-predates the check fix and the IR feed at the top's crossings.
+**Status: not signed off.** Every level is routed to GDS. The engine and the
+feeder each pass a whole sign-off run (SIGNOFF PASS). The top's last whole
+sign-off run was made on an earlier layout (commit f7e0bdb): setup met at every
+corner, DRC, LVS, IR, equivalence and gate-level simulation passed, and it was
+open on 2.2 ps of shift-mode hold, clock-pin slew and port skew in the north-east
+strip. The flow now drops the placement fences before the clock tree, repairs
+hold in shift mode and clocks the far spine banks later; the layout it builds
+meets setup (+5.84 ps) and hold (+10.10 ps) in the flow and passes flat timing
+and the target checks, but has not had a whole sign-off run. RTL is frozen
+(see below).
 
-Figures name their run. Flow figures of the top and the engine's whole run come
-from layouts built in the working tree at commit f7e0bdb (partitions at 4
-threads, top at 8), which the CI run of that commit from a clean checkout
-rebuilt in 52 minutes with the same top figures.
+Figures name their run. Flow, flat-timing and target figures of the top come from
+the layout built at the commit that carries this README (partitions at 4 threads,
+top at 8; the partitions' layouts are the same as at f7e0bdb). The engine's whole
+run was made on the layout of f7e0bdb, the feeder's on the same feeder layout as
+built at 54663ac.
 
 ## Targets and results
 
 | target | required | measured | where |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | engine +23.7 ps setup, +12.3 ps hold (whole sign-off); feeder +17.3 / +11.6 ps (timing groups); top: setup met at every corner in its whole run, hold -2.2 ps in shift mode at FF (two ring reset flops); flow setup -4.8 ps | [engine](runs/engine_signoff_pass.rst), [top](runs/top_closure.rst) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | engine +23.7 ps setup, +12.3 ps hold, feeder +17.3 / +11.6 ps (whole sign-off runs); top (current layout, not signed off): flow +5.84 / +10.10 ps, flat timing +0.98 ps setup at SS, +2.42 ps hold at FF; spine hops feeder to bank +63.6 ps or more, bank to engine +57.8 ps or more (SS) | [engine](runs/engine_signoff_pass.rst), [feeder](runs/feeder_signoff_pass.rst), [top](runs/top_closure.rst) |
 | throughput | 7 symbols per cycle | 7.000 | bench run `workload` |
 | latency, sample to extrinsic | at most 900 cycles | 834 (worst, on the launch timeout) | bench run `workload` |
 | utilization of the partitions | 66% | feeder 65.99%, engine 65.96% (routed) | [routing](runs/routing_first.rst) |
-| SLVT share per level | at most 35% | feeder 24.2%, engine 17.3%, top 0.3% (synthesis) | [feeder size](runs/feeder_size.rst) |
-| channels between partitions | at most 10 um | 10 um (floorplan) | [floorplan](doc/floorplan.rst) |
+| SLVT share per level | at most 35% | routed: feeder 20.1%, engine 19.3%, top 19.7% (`make targets`) | [top](runs/top_closure.rst) |
+| channels between partitions | at most 10 um | 10 um, 4 channels (`make targets` on the routed top) | [floorplan](doc/floorplan.rst) |
 | outlines | block 1.6:1, feeder 1:2, engine 1:1.5 | 712.4 x 446.9 um (1.59:1), 141.6 x 281.1 um (1:1.98), 129.1 x 192.5 um (1:1.49) | [floorplan](doc/floorplan.rst) |
-| size | about 320,000 instances | 296,866 synthesized cells (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 26,312 | [runs](runs/index.rst) |
-| clock skew and clock-pin slew | sign-off limits | engine and feeder pass; top: slew up to 102.6 ps at TT on 86 registers (limit 60), port skew 38.2 ps at FF (limit 37.05) | [top](runs/top_closure.rst) |
-| router DRC, sign-off DRC and LVS | clean | engine passes (DRC on the deck's sample windows); top DRC and LVS pass in its whole run (DRC on 648 of 3,240 windows) | [engine](runs/engine_signoff_pass.rst) |
-| static IR drop | at most 3% per rail (1.5% per level) | fed at the top's M7 crossings: engine 1.05%, feeder 0.59%; top passes its limit in its whole run | [engine](runs/engine_signoff_pass.rst) |
+| size | about 320,000 instances | 296,866 synthesized cells (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 25,962 | [runs](runs/index.rst) |
+| clock skew and clock-pin slew | sign-off limits | engine and feeder pass; top's last whole run (f7e0bdb): slew up to 102.6 ps at TT on 86 registers (limit 60), port skew 38.2 ps at FF (limit 37.05); current layout: north-east strip within 11 ps at SS (was 68), not judged by sign-off; insertion across levels passes `make targets` | [top](runs/top_closure.rst) |
+| router DRC, sign-off DRC and LVS | clean | engine passes (DRC on the deck's sample windows); top DRC and LVS passed in its whole run on the layout of f7e0bdb (DRC on 648 of 3,240 windows); the flow's detailed route of the current layout ends with 0 markers | [engine](runs/engine_signoff_pass.rst) |
+| static IR drop | at most 3% per rail (1.5% per level) | fed at the top's M7 crossings: engine 1.05%, feeder 0.59%; the top passed its limit in its whole run on the layout of f7e0bdb | [engine](runs/engine_signoff_pass.rst) |
 | equivalence of the last netlist with the RTL | proved | proved for the routed netlist of every level | `make verify-LEVEL`, sign-off `equiv` |
 | scan | full scan, chains flushed | two chains per partition and two at the top; every chain flushed | `make verify-LEVEL` |
 | coverage | 90% of lines and branches | passes at every level (sign-off `coverage`, in CI) | `make ci` |
@@ -44,17 +50,32 @@ rebuilt in 52 minutes with the same top figures.
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, the bit-exact
-model, the RTL of every level, the self-checking testbench (seven runs with the
+model, the RTL of every level (frozen), the self-checking testbench (seven runs with the
 throughput and latency goals met), coverage and mutants at every level, the
 four-state reset check, gate-level simulation from random starts, synthesis,
 floorplan, power grid, scan, placement, clock trees, routing and GDS of every
 level, the top's designed clock trunk balanced to the partitions' insertion
 delay, equivalence and scan flush of every routed netlist, the partitions' IR
-runs fed at the top's M7 crossings, and the engine's whole sign-off run.
+runs fed at the top's M7 crossings, flat timing across the hierarchy and the
+target checks on the current layouts, and the whole sign-off runs of the engine
+and the feeder.
 
-Open, each in `signoff/pending` with its figure or cause: the top's hold in shift mode, its clock-pin slew and port skew in the north-east strip, the sign-off of the fence removal and the top's record, and a new whole run of the feeder. RTL
-freeze is not declared yet, and the ECO revision has not started. The feeder
-is about twice the planned 40,000 instances.
+Open, each in `signoff/pending` with its figure or cause: the top's whole
+sign-off run on its current layout (slack, clocks, macros, routing, levels and
+record are listed until that run judges them). `make signoff` has not been run
+end to end. The ECO revision has not started. The feeder is about twice the
+planned 40,000 instances.
+
+## RTL freeze
+
+The RTL is frozen at commit 74d77b8, the last change to `rtl/`. Every level has
+been routed to GDS, proved equal to the RTL and run through a whole sign-off, and
+sign-off's coverage check (90% of lines and branches over all runs) passes at
+every level in CI. The outlines are fixed with it: engine 129.114 x 192.510 um
+(24,855.7 um2), feeder 141.642 x 281.070 um (39,811.3 um2), detector 712.422 x
+446.850 um (318,345.8 um2). From here on an RTL change needs a reason from a
+report, a review or a failing test ([floorplan](doc/floorplan.rst), "Outlines at
+RTL freeze").
 
 ## Building and testing
 
