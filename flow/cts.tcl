@@ -156,22 +156,56 @@ foreach pin $sram_pins {
 close $sram_report
 
 # GATED BRANCHES
-# The tree builder can leave a gated clock of ten registers or fewer without a buffer, and
-# sign-off wants every register behind a tree cell, so such a net gets one.
+# The tree builder can leave a gated clock without a buffer, and sign-off wants every
+# register behind a tree cell and each clock pin's slew within its limit. Such a net gets one
+# buffer for each run of at most gated_fanout registers, taken in order along the longer
+# side of their box, each buffer at the centre of its run. At the top the ring node's gate
+# drives 58 registers in a column 80 um tall; one BUFx12f for all of them gave 62.6 ps of
+# clock-pin slew at TT, over the 60 ps limit.
+set gated_fanout 20
+proc escaped_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [string map {[ \\[ ] \\]} $name]
+}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
-  set direct 0
+  set sinks {}
   foreach iterm [$net getITerms] {
     if {[is_flop_clock $iterm]} {
-      incr direct
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
     }
   }
-  if {$direct > 0} {
-    puts "gated net [$net getName] drives $direct registers directly, buffered"
-    insert_buffer -net [$net getName] -buffer_cell [lindex [setting cts buffers] 0] \
+  if {![llength $sinks]} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set along [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > \
+    [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 1 : 0}]
+  set sinks [lsort -integer -index $along $sinks]
+  set runs [expr {([llength $sinks] + $gated_fanout - 1) / $gated_fanout}]
+  set size [expr {([llength $sinks] + $runs - 1) / $runs}]
+  puts "gated net [$net getName] drives [llength $sinks] registers directly, $runs buffers"
+  for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+    set run [lrange $sinks $first [expr {$first + $size - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink $run {
+      lassign $sink x y iterm
+      lappend pins [get_pins [escaped_pin $iterm]]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {[llength $pins] != [llength $run]} {
+      error "gated net [$net getName]: [llength $run] registers but [llength $pins] pins found"
+    }
+    insert_buffer -load_pins $pins -buffer_cell [lindex [setting cts buffers] 0] \
+      -location [list [um [expr {$sum_x / [llength $run]}]] [um [expr {$sum_y / [llength $run]}]]] \
       -buffer_name gated_clock_buffer -net_name gated_clock_net
   }
 }
