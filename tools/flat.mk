@@ -70,7 +70,7 @@ flat-timing: $(flat_estimates)
 	  rm -f $(FLAT_DIR)/$(mode)_$(corner).rpt; \
 	  $(call flat_run,$(mode),$(corner),constraints/$(FLAT_TOP)_$(mode).sdc,$(FLAT_DIR)/$(mode)_$(corner).rpt) || status=1; \
 	  if test -f $(FLAT_DIR)/$(mode)_$(corner).rpt; then \
-	    grep -h "^unannotated\|^worst\|^hop\|^latency\|^problem\|^verdict" $(FLAT_DIR)/$(mode)_$(corner).rpt | sed 's/^/$(mode) $(corner): /'; \
+	    grep -h "^unannotated\|^spef\|^worst\|^hop\|^latency\|^problem\|^verdict" $(FLAT_DIR)/$(mode)_$(corner).rpt | sed 's/^/$(mode) $(corner): /'; \
 	    grep -qx "verdict PASS" $(FLAT_DIR)/$(mode)_$(corner).rpt || status=1; \
 	  else tail -5 $(FLAT_DIR)/$(mode)_$(corner).log; status=1; fi;)) \
 	if [ $$status -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; fi; exit $$status
@@ -94,7 +94,16 @@ flat-timing-selftest: $(flat_estimates)
 	  $(subst $(call flat_spef,engine,slow),$(FLAT_DIR)/selftest/absent.spef,$(call flat_spefs,slow))) \
 	  && { echo "flat timing self-test: a missing engine SPEF passed"; exit 1; } || true
 	@tail -n 2 $(FLAT_DIR)/selftest/no_spef.log
-	@echo "flat timing self-test: the planted hop failure and the missing SPEF were caught"
+	@awk 'done == 0 && (map && /^\*[0-9]+ / || /^\*D_NET /) { $$2 = $$2 "_stale"; done = 1 } \
+	  /^\*NAME_MAP/ { map = 1 } { print }' $(call flat_spef,engine,slow) > $(FLAT_DIR)/selftest/stale.spef
+	@cmp -s $(FLAT_DIR)/selftest/stale.spef $(call flat_spef,engine,slow) \
+	  && { echo "flat timing self-test: the stale SPEF was not changed"; exit 1; } || true
+	@$(call flat_run,func,slow,constraints/$(FLAT_TOP)_func.sdc,$(FLAT_DIR)/selftest/stale.rpt,\
+	  $(subst $(call flat_spef,engine,slow),$(FLAT_DIR)/selftest/stale.spef,$(call flat_spefs,slow))) \
+	  && { echo "flat timing self-test: a SPEF of another netlist passed"; exit 1; } || true
+	@grep "^problem .*SPEF warnings name" $(FLAT_DIR)/selftest/stale.rpt \
+	  || { echo "flat timing self-test: a SPEF of another netlist was not caught"; exit 1; }
+	@echo "flat timing self-test: the planted hop failure, the missing SPEF and the SPEF of another netlist were caught"
 
 # TARGETS
 targets_run = $(PYTHON) scripts/check_targets.py --top $(FLAT_TOP) --settings flow/settings \

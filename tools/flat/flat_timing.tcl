@@ -78,9 +78,24 @@ link_design -hier $::env(FLAT_TOP)
 if {$top_spef eq ""} {
   error "no SPEF for the top"
 }
-read_spef $top_spef
+# A SPEF written from another netlist, such as an older layout of the same level, names
+# nets, pins or nodes that this netlist lacks while most of its nets still match, so each
+# such warning is kept and fails the run.
+set spef_mismatches {}
+proc read_checked_spef {args} {
+  with_output_to_variable messages {
+    read_spef {*}$args
+  }
+  puts -nonewline $messages
+  foreach line [split $messages "\n"] {
+    if {[regexp {STA-(1647|1650|1654)\]} $line]} {
+      lappend ::spef_mismatches $line
+    }
+  }
+}
+read_checked_spef $top_spef
 foreach {path spef} $spefs {
-  read_spef -path $path $spef
+  read_checked_spef -path $path $spef
 }
 
 # A SPEF of another netlist leaves most nets bare and would time them as wireless, so more
@@ -145,6 +160,9 @@ foreach register [all_registers -edge_triggered] {
 }
 
 set problems {}
+if {[llength $spef_mismatches]} {
+  lappend problems "[llength $spef_mismatches] SPEF warnings name nets, pins or nodes that the netlist lacks, first: [lindex $spef_mismatches 0]"
+}
 if {$unannotated > 0.02 * $net_count} {
   lappend problems "$unannotated of $net_count nets have no parasitics"
 }
@@ -165,6 +183,7 @@ puts $out "corner $corner"
 puts $out "wires $wires"
 puts $out "clocks $clocks"
 puts $out "unannotated $unannotated of $net_count nets"
+puts $out "spef mismatches [llength $spef_mismatches]"
 dict for {level registers} $groups {
   puts $out "registers $level [llength $registers]"
 }
