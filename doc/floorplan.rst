@@ -183,6 +183,20 @@ moves slack from the short hop into the engine to the long hop from the feeder. 
 15, 35 and 55 ps, flat timing on the layout built after the fences were dropped gave
 the feeder-to-bank hops -0.7, -6.0 and -15.1 ps at SS, while the hops from each bank
 into its engine kept 108 to 171 ps and hold at FF kept more than 69 ps on both hops.
+(Those flat-timing figures were read with a stale SPEF of the top and are void; see
+the run record of the top's second whole sign-off.)
+
+After routing, the trunk's arrivals read lower than in the clock-tree stage: the bank
+of engine 3 at 471 ps at SS against 565 ps in the trunk report, the feeder's pin 27 ps
+earlier. The late bank clocks therefore buy less than planned, and the routed repair
+closes the hop from the feeder to the far banks. At the top it keeps 15 ps of setup
+margin, since sign-off's extraction read that hop 8 ps slower than the flow's.
+
+The ring node's clock gate drives 58 registers in one column 80 um tall, and the tree
+builder leaves that gated net without a buffer. The flow gives such a net one BUFx12f
+for each run of at most 20 registers along the longer side of their box, each at the
+centre of its run (three for the ring node); one buffer for all 58 gave 62.6 ps of
+clock-pin slew at TT, over the 60 ps limit.
 
 Scan
 ----

@@ -184,9 +184,39 @@ partitions).
      - detector
      - routed, GDS (flow), flat timing
      - 25,962 placed
-     - +5.8 (flat +1.0)
+     - +5.8 (flat figures void: stale SPEF)
      - 0
-     - +10.1 (flat +2.4, FF)
+     - +10.1
      - 5 / 2
      - 0
-     - whole sign-off not made on this layout
+     - judged by top_signoff_second
+   * - `top_signoff_second <top_signoff_second.rst>`__ (layout of 73b4469)
+     - detector
+     - whole sign-off
+     - 25,962 placed
+     - -2.4
+     - -3.4
+     - +4.6
+     - 5 / 2
+     - 0
+     - SIGNOFF FAIL detector (slack, clocks, levels)
+   * - `top_signoff_second <top_signoff_second.rst>`__ (engine again)
+     - engine
+     - whole sign-off
+     - 52,255
+     - +23.7
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS engine
+   * - `top_signoff_second <top_signoff_second.rst>`__ (ring gate buffered, 15 ps routed margin, layout of 861ac55)
+     - detector
+     - routed, GDS (flow), flat timing, whole sign-off
+     - 25,909 placed
+     - +8.0 (flat +1.0)
+     - 0
+     - +10.3 (flat +10.4, FF)
+     - 5 / 2
+     - 0
+     - slack fails (-8.1 ps, one endpoint), 29 checks passed; routing, levels and record still running at this commit

@@ -12,37 +12,38 @@ partitions.
 ![detector after routing](runs/images/detector_routed.png)
 
 **Status: not signed off.** Every level is routed to GDS. The engine and the
-feeder each pass a whole sign-off run (SIGNOFF PASS). The top's last whole
-sign-off run was made on an earlier layout (commit f7e0bdb): setup met at every
-corner, DRC, LVS, IR, equivalence and gate-level simulation passed, and it was
-open on 2.2 ps of shift-mode hold, clock-pin slew and port skew in the north-east
-strip. The flow now drops the placement fences before the clock tree, repairs
-hold in shift mode and clocks the far spine banks later; the layout it builds
-meets setup (+5.84 ps) and hold (+10.10 ps) in the flow and passes flat timing
-and the target checks, but has not had a whole sign-off run. RTL is frozen
+feeder each pass a whole sign-off run (SIGNOFF PASS). The top's whole sign-off
+run on the layout of 73b4469 failed on 2.4 ps of setup (feeder to the bank of
+engine 3), 62.6 ps of clock-pin slew at TT in the ring node (limit 60) and the
+engine's level report, and passed every other check, DRC, LVS, IR, macros and
+routing included. The flow now buffers the ring node's gated clock in runs of 20
+registers and keeps 15 ps of setup margin in the top's routed repair, and the
+engine's whole run was made again (SIGNOFF PASS). The top's whole run on the layout rebuilt with those changes (commit 861ac55) missed setup by 8.1 ps on one endpoint at SS and passed every other check that had finished when this commit was made (clocks, DRC, LVS, IR, macros, gate-level simulation, equivalence and the rest); its routing, levels and record checks were still running. RTL is frozen
 (see below).
 
 Figures name their run. Flow, flat-timing and target figures of the top come from
-the layout built at the commit that carries this README (partitions at 4 threads,
-top at 8; the partitions' layouts are the same as at f7e0bdb). The engine's whole
-run was made on the layout of f7e0bdb, the feeder's on the same feeder layout as
-built at 54663ac.
+the layout built at commit 861ac55 (partitions at 4 threads, top at 8; the
+partitions' layouts are the same as at f7e0bdb). The engine's and the feeder's
+whole runs were made on those partition layouts. The flat-timing figures that
+earlier versions of this file gave for the layout of 73b4469 were read with a
+stale SPEF of the top and are void
+([top sign-off record](runs/top_signoff_second.rst)).
 
 ## Targets and results
 
 | target | required | measured | where |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | engine +23.7 ps setup, +12.3 ps hold, feeder +17.3 / +11.6 ps (whole sign-off runs); top (current layout, not signed off): flow +5.84 / +10.10 ps, flat timing +0.98 ps setup at SS, +2.42 ps hold at FF; spine hops feeder to bank +63.6 ps or more, bank to engine +57.8 ps or more (SS) | [engine](runs/engine_signoff_pass.rst), [feeder](runs/feeder_signoff_pass.rst), [top](runs/top_closure.rst) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | engine +23.7 ps setup, +12.3 ps hold, feeder +17.3 / +11.6 ps (whole sign-off runs); top (whole run on the layout of 861ac55): setup -8.1 ps at SS on one endpoint of 11,035 (feeder to the bank of engine 3), hold met; flow +8.04 / +10.26 ps; flat timing (flow SPEF of the top, sign-off SPEFs of the partitions) +1.02 ps setup at SS, +10.41 ps hold at FF, spine hops feeder to bank +13.7 ps or more, bank to engine +93.5 ps or more (SS), hold on both hops +87.3 ps or more (FF) | [engine](runs/engine_signoff_pass.rst), [feeder](runs/feeder_signoff_pass.rst), [top](runs/top_signoff_second.rst) |
 | throughput | 7 symbols per cycle | 7.000 | bench run `workload` |
 | latency, sample to extrinsic | at most 900 cycles | 834 (worst, on the launch timeout) | bench run `workload` |
 | utilization of the partitions | 66% | feeder 65.99%, engine 65.96% (routed) | [routing](runs/routing_first.rst) |
-| SLVT share per level | at most 35% | routed: feeder 20.1%, engine 19.3%, top 19.7% (`make targets`) | [top](runs/top_closure.rst) |
+| SLVT share per level | at most 35% | routed: feeder 20.1%, engine 19.3%, top 22.9% (`make targets`) | [top](runs/top_signoff_second.rst) |
 | channels between partitions | at most 10 um | 10 um, 4 channels (`make targets` on the routed top) | [floorplan](doc/floorplan.rst) |
 | outlines | block 1.6:1, feeder 1:2, engine 1:1.5 | 712.4 x 446.9 um (1.59:1), 141.6 x 281.1 um (1:1.98), 129.1 x 192.5 um (1:1.49) | [floorplan](doc/floorplan.rst) |
 | size | about 320,000 instances | 296,866 synthesized cells (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 25,962 | [runs](runs/index.rst) |
-| clock skew and clock-pin slew | sign-off limits | engine and feeder pass; top's last whole run (f7e0bdb): slew up to 102.6 ps at TT on 86 registers (limit 60), port skew 38.2 ps at FF (limit 37.05); current layout: north-east strip within 11 ps at SS (was 68), not judged by sign-off; insertion across levels passes `make targets` | [top](runs/top_closure.rst) |
-| router DRC, sign-off DRC and LVS | clean | engine passes (DRC on the deck's sample windows); top DRC and LVS passed in its whole run on the layout of f7e0bdb (DRC on 648 of 3,240 windows); the flow's detailed route of the current layout ends with 0 markers | [engine](runs/engine_signoff_pass.rst) |
-| static IR drop | at most 3% per rail (1.5% per level) | fed at the top's M7 crossings: engine 1.05%, feeder 0.59%; the top passed its limit in its whole run on the layout of f7e0bdb | [engine](runs/engine_signoff_pass.rst) |
+| clock skew and clock-pin slew | sign-off limits | engine and feeder pass; top, layout of 73b4469: port skew passes, slew 62.6 ps at TT on 17 ring-node registers (limit 60), layout of 861ac55 (three buffers on that gated net): clocks pass, 16 of 16 items; insertion across levels passes `make targets` | [top](runs/top_signoff_second.rst) |
+| router DRC, sign-off DRC and LVS | clean | engine and feeder pass (DRC on the deck's sample windows); top DRC (648 of 3,240 windows), routing and LVS passed in its whole run on the layout of 73b4469; layout of 861ac55: DRC (648 of 3,240 windows) and LVS pass, its routing check was still running at this commit | [top](runs/top_signoff_second.rst) |
+| static IR drop | at most 3% per rail (1.5% per level) | fed at the top's M7 crossings: engine 1.05%, feeder 0.59%; the top passed its limit in its whole run on the layout of 73b4469; passes on the layout of 861ac55 too | [engine](runs/engine_signoff_pass.rst) |
 | equivalence of the last netlist with the RTL | proved | proved for the routed netlist of every level | `make verify-LEVEL`, sign-off `equiv` |
 | scan | full scan, chains flushed | two chains per partition and two at the top; every chain flushed | `make verify-LEVEL` |
 | coverage | 90% of lines and branches | passes at every level (sign-off `coverage`, in CI) | `make ci` |
@@ -60,11 +61,13 @@ runs fed at the top's M7 crossings, flat timing across the hierarchy and the
 target checks on the current layouts, and the whole sign-off runs of the engine
 and the feeder.
 
-Open, each in `signoff/pending` with its figure or cause: the top's whole
-sign-off run on its current layout (slack, clocks, macros, routing, levels and
-record are listed until that run judges them). `make signoff` has not been run
-end to end. The ECO revision has not started. The feeder is about twice the
-planned 40,000 instances.
+Open: the top's setup miss of 8.1 ps on one spine hop (in `signoff/pending` as `detector:slack`), so the top is not signed off. `make signoff` has not been run end to end. The ECO revision
+has not started. The feeder is about twice the planned 40,000 instances. The
+flow's extraction reads the spine hops about 8 ps faster than sign-off's, which is
+not explained (the kit's via resistances made no difference); the top's routed
+repair keeps 15 ps of margin for it. The clock-tree stage's trunk reading puts the
+far banks about 95 ps later than the routed layout does, so the planned bank
+offsets mostly vanish after routing.
 
 ## RTL freeze
 
