@@ -219,4 +219,4 @@ partitions).
      - +10.3 (flat +10.4, FF)
      - 5 / 2
      - 0
-     - slack fails (-8.1 ps, one endpoint), 29 checks passed; routing, levels and record still running at this commit
+     - SIGNOFF FAIL detector on slack alone (-8.1 ps, one endpoint), 28 passed

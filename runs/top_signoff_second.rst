@@ -108,7 +108,8 @@ chain of BUFx12f in SLVT.
 Whole run on the layout of 861ac55
 ----------------------------------
 
-``-j 10``, ``--record``, started with no pending rows for the top.
+``-j 10``, ``--record``, 2 hours 33 minutes, started with no pending rows for the top;
+the row for its one miss was added afterwards.
 
 ::
 
@@ -142,7 +143,13 @@ Whole run on the layout of 861ac55
     PASS  constrained  19 of 19 items passed, 7126 s
     PASS  sdc          21 of 21 items passed, 7126 s
     PASS  ir           2 of 2 items passed, 8011 s
-    (routing, levels, goals and record were still running when this record was committed)
+    PASS  routing      6 of 6 items passed, 9179 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL detector (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, fa
+    figures: setup_slack_ns=-0.008137 hold_slack_ns=0.004241 power_mw=315.74 wire_length_um=9.2029e+05
 
 The one miss is the hop that the flow timed at +8.04 ps. In a session of the
 project's own, with the views and sign-off's SS SPEF of this layout, it read

@@ -18,7 +18,7 @@ engine 3), 62.6 ps of clock-pin slew at TT in the ring node (limit 60) and the
 engine's level report, and passed every other check, DRC, LVS, IR, macros and
 routing included. The flow now buffers the ring node's gated clock in runs of 20
 registers and keeps 15 ps of setup margin in the top's routed repair, and the
-engine's whole run was made again (SIGNOFF PASS). The top's whole run on the layout rebuilt with those changes (commit 861ac55) missed setup by 8.1 ps on one endpoint at SS and passed every other check that had finished when this commit was made (clocks, DRC, LVS, IR, macros, gate-level simulation, equivalence and the rest); its routing, levels and record checks were still running. RTL is frozen
+engine's whole run was made again (SIGNOFF PASS). The top's whole run on the layout rebuilt with those changes (commit 861ac55) ended in SIGNOFF FAIL on setup alone: 8.1 ps short on one endpoint at SS, now a pending row; its other 28 checks passed (clocks, DRC, LVS, IR, routing, macros, levels, gate-level simulation, equivalence and the rest), hold +4.2 ps. RTL is frozen
 (see below).
 
 Figures name their run. Flow, flat-timing and target figures of the top come from
@@ -33,7 +33,7 @@ stale SPEF of the top and are void
 
 | target | required | measured | where |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | engine +23.7 ps setup, +12.3 ps hold, feeder +17.3 / +11.6 ps (whole sign-off runs); top (whole run on the layout of 861ac55): setup -8.1 ps at SS on one endpoint of 11,035 (feeder to the bank of engine 3), hold met; flow +8.04 / +10.26 ps; flat timing (flow SPEF of the top, sign-off SPEFs of the partitions) +1.02 ps setup at SS, +10.41 ps hold at FF, spine hops feeder to bank +13.7 ps or more, bank to engine +93.5 ps or more (SS), hold on both hops +87.3 ps or more (FF) | [engine](runs/engine_signoff_pass.rst), [feeder](runs/feeder_signoff_pass.rst), [top](runs/top_signoff_second.rst) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | engine +23.7 ps setup, +12.3 ps hold, feeder +17.3 / +11.6 ps (whole sign-off runs); top (whole run on the layout of 861ac55): setup -8.1 ps at SS on one endpoint of 11,035 (feeder to the bank of engine 3), hold +4.2 ps; flow +8.04 / +10.26 ps; flat timing (flow SPEF of the top, sign-off SPEFs of the partitions) +1.02 ps setup at SS, +10.41 ps hold at FF, spine hops feeder to bank +13.7 ps or more, bank to engine +93.5 ps or more (SS), hold on both hops +87.3 ps or more (FF) | [engine](runs/engine_signoff_pass.rst), [feeder](runs/feeder_signoff_pass.rst), [top](runs/top_signoff_second.rst) |
 | throughput | 7 symbols per cycle | 7.000 | bench run `workload` |
 | latency, sample to extrinsic | at most 900 cycles | 834 (worst, on the launch timeout) | bench run `workload` |
 | utilization of the partitions | 66% | feeder 65.99%, engine 65.96% (routed) | [routing](runs/routing_first.rst) |
@@ -42,7 +42,7 @@ stale SPEF of the top and are void
 | outlines | block 1.6:1, feeder 1:2, engine 1:1.5 | 712.4 x 446.9 um (1.59:1), 141.6 x 281.1 um (1:1.98), 129.1 x 192.5 um (1:1.49) | [floorplan](doc/floorplan.rst) |
 | size | about 320,000 instances | 296,866 synthesized cells (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 25,962 | [runs](runs/index.rst) |
 | clock skew and clock-pin slew | sign-off limits | engine and feeder pass; top, layout of 73b4469: port skew passes, slew 62.6 ps at TT on 17 ring-node registers (limit 60), layout of 861ac55 (three buffers on that gated net): clocks pass, 16 of 16 items; insertion across levels passes `make targets` | [top](runs/top_signoff_second.rst) |
-| router DRC, sign-off DRC and LVS | clean | engine and feeder pass (DRC on the deck's sample windows); top DRC (648 of 3,240 windows), routing and LVS passed in its whole run on the layout of 73b4469; layout of 861ac55: DRC (648 of 3,240 windows) and LVS pass, its routing check was still running at this commit | [top](runs/top_signoff_second.rst) |
+| router DRC, sign-off DRC and LVS | clean | engine and feeder pass (DRC on the deck's sample windows); top DRC (648 of 3,240 windows), routing and LVS passed in its whole run on the layout of 73b4469; layout of 861ac55: DRC (648 of 3,240 windows) and LVS pass, routing passes | [top](runs/top_signoff_second.rst) |
 | static IR drop | at most 3% per rail (1.5% per level) | fed at the top's M7 crossings: engine 1.05%, feeder 0.59%; the top passed its limit in its whole run on the layout of 73b4469; passes on the layout of 861ac55 too | [engine](runs/engine_signoff_pass.rst) |
 | equivalence of the last netlist with the RTL | proved | proved for the routed netlist of every level | `make verify-LEVEL`, sign-off `equiv` |
 | scan | full scan, chains flushed | two chains per partition and two at the top; every chain flushed | `make verify-LEVEL` |
