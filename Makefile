@@ -3,7 +3,8 @@
 #   make floorplan-LEVEL  outline, macros, taps, power grid, pins and scan flops
 #   make place-LEVEL      placement with scan stitching and repair: build/LEVEL/place/placed.def
 #   make cts-LEVEL        clock tree and repair at the slow and fast corners: build/LEVEL/cts/cts.odb
-#   make route-LEVEL      global and detailed routing, fill and picture: build/LEVEL/route/final.def
+#   make route-LEVEL      global and detailed routing, the clock-delay ECO where the level takes
+#                         one (build/LEVEL/eco/), fill and picture: build/LEVEL/route/final.def
 #   make gds-LEVEL        layout merged with the cells' and partitions' GDS: build/LEVEL/route/final.gds
 #   make views-LEVEL      abstract LEF and slow, typical and fast timing views of a routed partition
 #   make check-LEVEL      floorplan, pin, macro, scan and layer check of the placed DEF
@@ -14,6 +15,7 @@
 #   make flow-LEVEL       GDS, floorplan check, picture, early sign-off and slack check of one level
 #   make verify-LEVEL     equivalence and scan flush of the routed netlist, each with its self-test
 #   make check-cases      the floorplan check must reject each bad case in tests/cases
+#   make eco-selftest     the clock-delay ECO's check must fail on a planted bad step
 #   make ci               all of the above for every level, in build order
 #   make                  hand-off views of every level (GDS, LEF, Liberty, netlist, SPEF)
 #   make signoff          every level to GDS, a whole sign-off run of each, flat timing and the
@@ -29,6 +31,9 @@ BUILD    := build
 PYTHON   := python3
 
 SIGNOFF_THREADS := 8
+
+# Levels whose routed database takes the clock-delay ECO (flow/eco.tcl) before fill.
+ECO_LEVELS := detector
 
 # Layout runs repeat exactly only at a fixed thread count: the partitions run at 4 and the
 # top at 8.
@@ -111,7 +116,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: FORCE all signoff ir-sources-check ci check-cases slack-selftest $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
+.PHONY: FORCE all signoff ir-sources-check ci check-cases slack-selftest eco-selftest $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
         cts-$(level) route-$(level) gds-$(level) views-$(level) check-$(level) image-$(level) signoff-$(level) early-$(level) slack-$(level) flow-$(level) verify-$(level) clean-$(level))
 FORCE:
 
@@ -182,12 +187,26 @@ $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sum
 $(BUILD)/$(1)/route/inputs.sum: $(BUILD)/$(1)/cts/cts.odb FORCE
 	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/route.tcl flow/finish.tcl,)
 
-$(BUILD)/$(1)/route/final.def: $(BUILD)/$(1)/route/inputs.sum
+$(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sum
 	@echo "routing of $(1)"
 	@$$($(1)_FLOW) WORK_DIR=$$(@D) CTS_DB=$(BUILD)/$(1)/cts/cts.odb \
 	  $$(PNR_RUN) flow/route.tcl > $$(@D)/route.log 2>&1 || { tail -20 $$(@D)/route.log; exit 1; }
 	@grep -E '^Total +[0-9]' $$(@D)/route.log | sed 's/^/global route /'
-	@$$($(1)_FLOW) WORK_DIR=$$(@D) ROUTED_DB=$$(@D)/route.odb \
+
+# CLOCK-DELAY ECO (levels in ECO_LEVELS): later clocks for the register groups whose
+# incoming hop is short of the margin, placed and routed on the routed database.
+$(BUILD)/$(1)/eco/inputs.sum: $(BUILD)/$(1)/route/route.odb FORCE
+	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/eco.tcl,)
+
+$(BUILD)/$(1)/eco/eco.odb: $(BUILD)/$(1)/eco/inputs.sum
+	@echo "clock-delay ECO of $(1)"
+	@$$($(1)_FLOW) WORK_DIR=$$(@D) ROUTED_DB=$(BUILD)/$(1)/route/route.odb \
+	  $$(PNR_RUN) flow/eco.tcl > $$(@D)/eco.log 2>&1 || { tail -20 $$(@D)/eco.log; exit 1; }
+	@sed -n '/^delay cells/,/^$$$$/p' $$(@D)/eco.rpt
+
+# FILL AND PICTURE
+$(BUILD)/$(1)/route/final.def: $$(if $$(filter $(1),$(ECO_LEVELS)),$(BUILD)/$(1)/eco/eco.odb,$(BUILD)/$(1)/route/route.odb)
+	@$$($(1)_FLOW) WORK_DIR=$$(@D) ROUTED_DB=$$< \
 	  $$(PNR_RUN) flow/finish.tcl > $$(@D)/finish.log 2>&1 || { tail -20 $$(@D)/finish.log; exit 1; }
 	@head -12 $$(@D)/final.rpt
 	@BLOCK_LEFS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef)" DEF=$$@ \
@@ -261,6 +280,20 @@ check-cases:
 	$(PYTHON) tests/cases/make_bad_cases.py $(BUILD)/check_cases
 	$(PYTHON) tests/cases/run_cases.py $(BUILD)/check_cases --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
+# ECO SELF-TEST
+# The clock-delay ECO must fail its own check when its assumed step per delay cell is far
+# too small, so that it puts in more delay than the neighbouring hops can give up.
+ECO_SELFTEST := $(BUILD)/eco_selftest
+eco-selftest: $(BUILD)/detector/route/route.odb
+	@mkdir -p $(ECO_SELFTEST)
+	@$(PYTHON) tests/cases/eco/bad_step.py flow/settings/detector.json > $(ECO_SELFTEST)/detector_bad_step.json
+	@if $(detector_FLOW) FLOW_SETTINGS=$(ECO_SELFTEST)/detector_bad_step.json WORK_DIR=$(ECO_SELFTEST) \
+	  ROUTED_DB=$(BUILD)/detector/route/route.odb $(PNR_RUN) flow/eco.tcl > $(ECO_SELFTEST)/eco.log 2>&1; then \
+	  echo "eco self-test: the ECO passed with a 1 ps step"; exit 1; fi
+	@grep -q "clock-delay ECO: .*under the margin" $(ECO_SELFTEST)/eco.log || \
+	  { echo "eco self-test: the ECO failed, but not on its check"; tail -5 $(ECO_SELFTEST)/eco.log; exit 1; }
+	@echo "eco self-test: the ECO's check caught the oversized edit: $$(grep -o 'clock-delay ECO: .*' $(ECO_SELFTEST)/eco.log)"
+
 # IR FEED POINTS
 # The partitions' IR runs are fed at the top's M7 crossings, listed in committed files that
 # must match the layouts just built.
@@ -286,6 +319,6 @@ ci:
 	$(MAKE) xcheck xcheck-selftest
 	$(MAKE) -O -j 3 $(foreach level,$(LEVELS),signoff-$(level))
 	$(MAKE) -O -j 2 flow-feeder flow-engine
-	$(MAKE) flow-detector ir-sources-check
+	$(MAKE) flow-detector ir-sources-check eco-selftest
 	$(MAKE) -O -j 3 $(foreach level,$(LEVELS),verify-$(level))
 	$(MAKE) flat-timing-selftest
