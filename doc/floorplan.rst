@@ -216,8 +216,8 @@ extracted, and it gave back 15 ps of that hop. The stage then measures the banks
 again and fails if an edit took the outgoing setup or the incoming hold under its
 margin, or if the swap lowered the worst hold at FF under its margin. ``make
 eco-selftest`` plants an assumed step of 1 ps and must see the stage fail (seen on
-the layout of 861ac55: bank 1 incoming hold -19.1 ps, bank 2 outgoing setup
-13.6 ps).
+the routed database of 861ac55: three cells ahead of each of banks 1 to 3, and bank
+1's incoming hold at -19.1 ps).
 
 On the routed database of 861ac55 (rebuilt unchanged at 8 threads) the ECO put one
 cell ahead of bank 2 and one ahead of bank 3, each worth 22.8 ps at SS, and swapped

@@ -220,3 +220,13 @@ partitions).
      - 5 / 2
      - 0
      - SIGNOFF FAIL detector on slack alone (-8.1 ps, one endpoint), 28 passed
+   * - `top_eco_clock <top_eco_clock.rst>`__ (clock-delay ECO on the routed database of 861ac55)
+     - detector
+     - ECO, GDS (flow), flat timing, whole sign-off
+     - 25,911 placed
+     - +14.8 (flow +12.8, flat +11.3)
+     - 0
+     - +5.4 (flow +2.3, flat +8.8, FF)
+     - 5 / 2
+     - 0
+     - SIGNOFF PASS detector, 29 passed

@@ -11,19 +11,21 @@ partitions.
 
 ![detector after routing](runs/images/detector_routed.png)
 
-**Status: not signed off.** Every level is routed to GDS. The engine and the
-feeder each pass a whole sign-off run (SIGNOFF PASS). The top's whole sign-off
-run on the layout of 73b4469 failed on 2.4 ps of setup (feeder to the bank of
-engine 3), 62.6 ps of clock-pin slew at TT in the ring node (limit 60) and the
-engine's level report, and passed every other check, DRC, LVS, IR, macros and
-routing included. The flow now buffers the ring node's gated clock in runs of 20
-registers and keeps 15 ps of setup margin in the top's routed repair, and the
-engine's whole run was made again (SIGNOFF PASS). The top's whole run on the layout rebuilt with those changes (commit 861ac55) ended in SIGNOFF FAIL on setup alone: 8.1 ps short on one endpoint at SS, now a pending row; its other 28 checks passed (clocks, DRC, LVS, IR, routing, macros, levels, gate-level simulation, equivalence and the rest), hold +4.2 ps. RTL is frozen
-(see below).
+**Status: every level signed off.** Every level is routed to GDS, and each
+passes a whole sign-off run: the engine and the feeder (SIGNOFF PASS, on the
+partition layouts of f7e0bdb) and the top (SIGNOFF PASS detector, 29 checks
+passed, on the layout built at commit cdb57cd). The top's earlier whole run, on
+the layout of 861ac55, had missed setup by 8.1 ps on one spine hop; the flow now
+takes the top's routed database through a clock-delay ECO stage before fill
+(`flow/eco.tcl`), which clocks the banks of engines 2 and 3 one BUFx2 later and
+gives the cells of the paths still under 25 ps their SLVT twins. RTL is frozen
+(see below). `make signoff` has not been run end to end, and the ECO revision
+has not started.
 
 Figures name their run. Flow, flat-timing and target figures of the top come from
-the layout built at commit 861ac55 (partitions at 4 threads, top at 8; the
-partitions' layouts are the same as at f7e0bdb). The engine's and the feeder's
+the layout built at commit cdb57cd (partitions at 4 threads, top at 8; the
+partitions' layouts are the same as at f7e0bdb, and the top's routed database
+before the ECO is byte for byte that of 861ac55). The engine's and the feeder's
 whole runs were made on those partition layouts. The flat-timing figures that
 earlier versions of this file gave for the layout of 73b4469 were read with a
 stale SPEF of the top and are void
@@ -33,17 +35,17 @@ stale SPEF of the top and are void
 
 | target | required | measured | where |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | engine +23.7 ps setup, +12.3 ps hold, feeder +17.3 / +11.6 ps (whole sign-off runs); top (whole run on the layout of 861ac55): setup -8.1 ps at SS on one endpoint of 11,035 (feeder to the bank of engine 3), hold +4.2 ps; flow +8.04 / +10.26 ps; flat timing (flow SPEF of the top, sign-off SPEFs of the partitions) +1.02 ps setup at SS, +10.41 ps hold at FF, spine hops feeder to bank +13.7 ps or more, bank to engine +93.5 ps or more (SS), hold on both hops +87.3 ps or more (FF) | [engine](runs/engine_signoff_pass.rst), [feeder](runs/feeder_signoff_pass.rst), [top](runs/top_signoff_second.rst) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | engine +23.7 ps setup, +12.3 ps hold, feeder +17.3 / +11.6 ps, top +14.8 / +5.4 ps (whole sign-off runs; the top's on the layout of cdb57cd, where the run on 861ac55 had read -8.1 ps); top flow +12.81 / +2.28 ps; flat timing (sign-off SPEFs of every level) +11.33 ps setup at SS, +8.76 ps hold at FF, spine hops feeder to bank +18.7 ps or more, bank to engine +76.1 ps or more (SS), hold on both hops +84.3 ps or more (FF) | [engine](runs/engine_signoff_pass.rst), [feeder](runs/feeder_signoff_pass.rst), [top](runs/top_eco_clock.rst) |
 | throughput | 7 symbols per cycle | 7.000 | bench run `workload` |
 | latency, sample to extrinsic | at most 900 cycles | 834 (worst, on the launch timeout) | bench run `workload` |
 | utilization of the partitions | 66% | feeder 65.99%, engine 65.96% (routed) | [routing](runs/routing_first.rst) |
-| SLVT share per level | at most 35% | routed: feeder 20.1%, engine 19.3%, top 22.9% (`make targets`) | [top](runs/top_signoff_second.rst) |
+| SLVT share per level | at most 35% | routed: feeder 20.1%, engine 19.3%, top 22.9% (`make targets`, layout of cdb57cd) | [top](runs/top_eco_clock.rst) |
 | channels between partitions | at most 10 um | 10 um, 4 channels (`make targets` on the routed top) | [floorplan](doc/floorplan.rst) |
 | outlines | block 1.6:1, feeder 1:2, engine 1:1.5 | 712.4 x 446.9 um (1.59:1), 141.6 x 281.1 um (1:1.98), 129.1 x 192.5 um (1:1.49) | [floorplan](doc/floorplan.rst) |
 | size | about 320,000 instances | 296,866 synthesized cells (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 25,962 | [runs](runs/index.rst) |
-| clock skew and clock-pin slew | sign-off limits | engine and feeder pass; top, layout of 73b4469: port skew passes, slew 62.6 ps at TT on 17 ring-node registers (limit 60), layout of 861ac55 (three buffers on that gated net): clocks pass, 16 of 16 items; insertion across levels passes `make targets` | [top](runs/top_signoff_second.rst) |
-| router DRC, sign-off DRC and LVS | clean | engine and feeder pass (DRC on the deck's sample windows); top DRC (648 of 3,240 windows), routing and LVS passed in its whole run on the layout of 73b4469; layout of 861ac55: DRC (648 of 3,240 windows) and LVS pass, routing passes | [top](runs/top_signoff_second.rst) |
-| static IR drop | at most 3% per rail (1.5% per level) | fed at the top's M7 crossings: engine 1.05%, feeder 0.59%; the top passed its limit in its whole run on the layout of 73b4469; passes on the layout of 861ac55 too | [engine](runs/engine_signoff_pass.rst) |
+| clock skew and clock-pin slew | sign-off limits | engine and feeder pass; top: clocks pass, 16 of 16 items, in its whole run on the layout of cdb57cd (and of 861ac55); insertion across levels passes `make targets` | [top](runs/top_eco_clock.rst) |
+| router DRC, sign-off DRC and LVS | clean | engine and feeder pass (DRC on the deck's sample windows); top, layout of cdb57cd: DRC (648 of 3,240 windows), LVS (metal traced to the cells' pins; the kit has no LVS deck) and routing pass, 0 router markers | [top](runs/top_eco_clock.rst) |
+| static IR drop | at most 3% per rail (1.5% per level) | fed at the top's M7 crossings: engine 1.05%, feeder 0.59%; the top passes its limit in its whole run on the layout of cdb57cd | [engine](runs/engine_signoff_pass.rst), [top](runs/top_eco_clock.rst) |
 | equivalence of the last netlist with the RTL | proved | proved for the routed netlist of every level | `make verify-LEVEL`, sign-off `equiv` |
 | scan | full scan, chains flushed | two chains per partition and two at the top; every chain flushed | `make verify-LEVEL` |
 | coverage | 90% of lines and branches | passes at every level (sign-off `coverage`, in CI) | `make ci` |
@@ -56,18 +58,24 @@ throughput and latency goals met), coverage and mutants at every level, the
 four-state reset check, gate-level simulation from random starts, synthesis,
 floorplan, power grid, scan, placement, clock trees, routing and GDS of every
 level, the top's designed clock trunk balanced to the partitions' insertion
-delay, equivalence and scan flush of every routed netlist, the partitions' IR
-runs fed at the top's M7 crossings, flat timing across the hierarchy and the
-target checks on the current layouts, and the whole sign-off runs of the engine
-and the feeder.
+delay, the top's clock-delay ECO stage with its self-test, equivalence and scan
+flush of every routed netlist, the partitions' IR runs fed at the top's M7
+crossings, flat timing across the hierarchy and the target checks on the current
+layouts, and the whole sign-off runs of every level (SIGNOFF PASS each).
 
-Open: the top's setup miss of 8.1 ps on one spine hop (in `signoff/pending` as `detector:slack`), so the top is not signed off. `make signoff` has not been run end to end. The ECO revision
-has not started. The feeder is about twice the planned 40,000 instances. The
-flow's extraction reads the spine hops about 8 ps faster than sign-off's, which is
-not explained (the kit's via resistances made no difference); the top's routed
-repair keeps 15 ps of margin for it. The clock-tree stage's trunk reading puts the
-far banks about 95 ps later than the routed layout does, so the planned bank
-offsets mostly vanish after routing.
+Open: `make signoff` has not been run end to end (each of its parts has: the
+builds, the three whole runs, flat timing and the targets). The ECO revision has
+not started. The feeder is about twice the planned 40,000 instances. The flow's
+extraction reads the long spine hops up to 16 ps faster than sign-off's, which is
+not explained (the kit's via resistances made no difference); the ECO stage keeps
+25 ps of margin for it. The clock-tree stage's trunk reading puts the far banks
+about 95 ps later than the routed layout does, so the planned bank offsets mostly
+vanish after routing, and the ECO restores part of them. Port budgets count from the
+register nearest the clock's mean arrival, which the flow and sign-off pick
+differently (at SS a north-corridor register in the flow, a bank-0 register in
+sign-off), so port paths read up to 13 ps apart between them. Hold on the a-priori
+inputs is the top's tightest figure (+5.4 ps at FF in sign-off, +2.3 ps in the
+flow).
 
 ## RTL freeze
 
@@ -87,8 +95,8 @@ function checks (design, bench, coverage, mutants), the four-state reset
 check, every level through routing and GDS with the floorplan check, sign-off's
 early checks and a check that every negative slack stands in
 `signoff/pending`, a check that the committed IR feed points match the built
-layouts, the equivalence and scan flush of every routed netlist, and the
-flat-timing self-test. Each of the project's own checks has a self-test that
+layouts, the self-test of the top's clock-delay ECO, the equivalence and scan
+flush of every routed netlist, and the flat-timing self-test. Each of the project's own checks has a self-test that
 must fail on a planted fault.
 
 `make` builds the hand-off views (GDS, netlist, SPEF and DEF of every level in
