@@ -2,7 +2,7 @@ CI from a clean checkout
 ========================
 
 ``.ci/run`` was run on a fresh clone with an empty build folder and an empty
-``HOME``, as CI runs it, at two points.
+``HOME``, as CI runs it, at three points.
 
 =========== ======== ========= ==============================================
 commit      minutes  exit      reached
@@ -10,6 +10,8 @@ commit      minutes  exit      reached
 df00a50     33       0         every level placed, checks and self-tests
 98c08aa     21       0         feeder and engine to GDS, top through its
                                clock tree, checks and self-tests
+cdb57cd     42       0         every level to GDS, the top through its
+                               clock-delay ECO, checks and self-tests
 =========== ======== ========= ==============================================
 
 The second run is shorter although it does more, because the function checks
@@ -37,3 +39,14 @@ Sign-off's lock check reads ``N/A`` in these runs because the clone had no
 locked limits beside it; ``signoff lock`` passes in the working tree. The
 placed top came to +21.6 ps on ideal clocks with the routed partitions'
 views, against +18.1 ps with the placed views of the first run.
+
+The run of cdb57cd (flow files as landed with the top's SIGNOFF PASS) rebuilt the
+top to the same final DEF as the signed-off layout (same SHA-256). Lines from it::
+
+    clock-delay ECO of detector
+    pass detector setup: worst slack +12.81 ps
+    pass detector hold: worst slack +2.28 ps
+    eco self-test: the ECO's check caught the oversized edit: clock-delay ECO: bank1:
+      in_hold -19.073364 ps under the margin
+    flat timing self-test: the planted hop failure, the missing SPEF and the SPEF of
+      another netlist were caught
