@@ -78,3 +78,7 @@ min = 7.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 900
+
+[[goal]]
+figure = "die_area_um2"
+max = 318346
