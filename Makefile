@@ -3,8 +3,8 @@
 #   make floorplan-LEVEL  outline, macros, taps, power grid, pins and scan flops
 #   make place-LEVEL      placement with scan stitching and repair: build/LEVEL/place/placed.def
 #   make cts-LEVEL        clock tree and repair at the slow and fast corners: build/LEVEL/cts/cts.odb
-#   make route-LEVEL      global and detailed routing, the clock-delay ECO where the level takes
-#                         one (build/LEVEL/eco/), fill and picture: build/LEVEL/route/final.def
+#   make route-LEVEL      global and detailed routing, the post-route clock trim where the level
+#                         takes one (build/LEVEL/trim/), fill and picture: build/LEVEL/route/final.def
 #   make gds-LEVEL        layout merged with the cells' and partitions' GDS: build/LEVEL/route/final.gds
 #   make views-LEVEL      abstract LEF and slow, typical and fast timing views of a routed partition
 #   make check-LEVEL      floorplan, pin, macro, scan and layer check of the placed DEF
@@ -15,7 +15,7 @@
 #   make flow-LEVEL       GDS, floorplan check, picture, early sign-off and slack check of one level
 #   make verify-LEVEL     equivalence and scan flush of the routed netlist, each with its self-test
 #   make check-cases      the floorplan check must reject each bad case in tests/cases
-#   make eco-selftest     the clock-delay ECO's check must fail on a planted bad step
+#   make trim-selftest    the post-route clock trim's check must fail on a planted bad step
 #   make ci               all of the above for every level, in build order
 #   make                  hand-off views of every level (GDS, LEF, Liberty, netlist, SPEF)
 #   make signoff          every level to GDS, a whole sign-off run of each, flat timing and the
@@ -32,8 +32,8 @@ PYTHON   := python3
 
 SIGNOFF_THREADS := 8
 
-# Levels whose routed database takes the clock-delay ECO (flow/eco.tcl) before fill.
-ECO_LEVELS := detector
+# Levels whose routed database takes the post-route clock trim (flow/clock_trim.tcl) before fill.
+TRIM_LEVELS := detector
 
 # Layout runs repeat exactly only at a fixed thread count: the partitions run at 4 and the
 # top at 8.
@@ -116,7 +116,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: FORCE all signoff ir-sources-check ci check-cases slack-selftest eco-selftest $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
+.PHONY: FORCE all signoff ir-sources-check ci check-cases slack-selftest trim-selftest $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
         cts-$(level) route-$(level) gds-$(level) views-$(level) check-$(level) image-$(level) signoff-$(level) early-$(level) slack-$(level) flow-$(level) verify-$(level) clean-$(level))
 FORCE:
 
@@ -193,19 +193,19 @@ $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sum
 	  $$(PNR_RUN) flow/route.tcl > $$(@D)/route.log 2>&1 || { tail -20 $$(@D)/route.log; exit 1; }
 	@grep -E '^Total +[0-9]' $$(@D)/route.log | sed 's/^/global route /'
 
-# CLOCK-DELAY ECO (levels in ECO_LEVELS): later clocks for the register groups whose
+# POST-ROUTE CLOCK TRIM (levels in TRIM_LEVELS): later clocks for the register groups whose
 # incoming hop is short of the margin, placed and routed on the routed database.
-$(BUILD)/$(1)/eco/inputs.sum: $(BUILD)/$(1)/route/route.odb FORCE
-	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/eco.tcl,)
+$(BUILD)/$(1)/trim/inputs.sum: $(BUILD)/$(1)/route/route.odb FORCE
+	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/clock_trim.tcl,)
 
-$(BUILD)/$(1)/eco/eco.odb: $(BUILD)/$(1)/eco/inputs.sum
-	@echo "clock-delay ECO of $(1)"
+$(BUILD)/$(1)/trim/trim.odb: $(BUILD)/$(1)/trim/inputs.sum
+	@echo "post-route clock trim of $(1)"
 	@$$($(1)_FLOW) WORK_DIR=$$(@D) ROUTED_DB=$(BUILD)/$(1)/route/route.odb \
-	  $$(PNR_RUN) flow/eco.tcl > $$(@D)/eco.log 2>&1 || { tail -20 $$(@D)/eco.log; exit 1; }
-	@sed -n '/^delay cells/,/^$$$$/p' $$(@D)/eco.rpt
+	  $$(PNR_RUN) flow/clock_trim.tcl > $$(@D)/trim.log 2>&1 || { tail -20 $$(@D)/trim.log; exit 1; }
+	@sed -n '/^delay cells/,/^$$$$/p' $$(@D)/trim.rpt
 
 # FILL AND PICTURE
-$(BUILD)/$(1)/route/final.def: $$(if $$(filter $(1),$(ECO_LEVELS)),$(BUILD)/$(1)/eco/eco.odb,$(BUILD)/$(1)/route/route.odb)
+$(BUILD)/$(1)/route/final.def: $$(if $$(filter $(1),$(TRIM_LEVELS)),$(BUILD)/$(1)/trim/trim.odb,$(BUILD)/$(1)/route/route.odb)
 	@$$($(1)_FLOW) WORK_DIR=$$(@D) ROUTED_DB=$$< \
 	  $$(PNR_RUN) flow/finish.tcl > $$(@D)/finish.log 2>&1 || { tail -20 $$(@D)/finish.log; exit 1; }
 	@head -12 $$(@D)/final.rpt
@@ -280,19 +280,19 @@ check-cases:
 	$(PYTHON) tests/cases/make_bad_cases.py $(BUILD)/check_cases
 	$(PYTHON) tests/cases/run_cases.py $(BUILD)/check_cases --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-# ECO SELF-TEST
-# The clock-delay ECO must fail its own check when its assumed step per delay cell is far
+# CLOCK TRIM SELF-TEST
+# The post-route clock trim must fail its own check when its assumed step per delay cell is far
 # too small, so that it puts in more delay than the neighbouring hops can give up.
-ECO_SELFTEST := $(BUILD)/eco_selftest
-eco-selftest: $(BUILD)/detector/route/route.odb
-	@mkdir -p $(ECO_SELFTEST)
-	@$(PYTHON) tests/cases/eco/bad_step.py flow/settings/detector.json > $(ECO_SELFTEST)/detector_bad_step.json
-	@if $(detector_FLOW) FLOW_SETTINGS=$(ECO_SELFTEST)/detector_bad_step.json WORK_DIR=$(ECO_SELFTEST) \
-	  ROUTED_DB=$(BUILD)/detector/route/route.odb $(PNR_RUN) flow/eco.tcl > $(ECO_SELFTEST)/eco.log 2>&1; then \
-	  echo "eco self-test: the ECO passed with a 1 ps step"; exit 1; fi
-	@grep -q "clock-delay ECO: .*under the margin" $(ECO_SELFTEST)/eco.log || \
-	  { echo "eco self-test: the ECO failed, but not on its check"; tail -5 $(ECO_SELFTEST)/eco.log; exit 1; }
-	@echo "eco self-test: the ECO's check caught the oversized edit: $$(grep -o 'clock-delay ECO: .*' $(ECO_SELFTEST)/eco.log)"
+TRIM_SELFTEST := $(BUILD)/trim_selftest
+trim-selftest: $(BUILD)/detector/route/route.odb
+	@mkdir -p $(TRIM_SELFTEST)
+	@$(PYTHON) tests/cases/clock_trim/bad_step.py flow/settings/detector.json > $(TRIM_SELFTEST)/detector_bad_step.json
+	@if $(detector_FLOW) FLOW_SETTINGS=$(TRIM_SELFTEST)/detector_bad_step.json WORK_DIR=$(TRIM_SELFTEST) \
+	  ROUTED_DB=$(BUILD)/detector/route/route.odb $(PNR_RUN) flow/clock_trim.tcl > $(TRIM_SELFTEST)/trim.log 2>&1; then \
+	  echo "trim self-test: the trim passed with a 1 ps step"; exit 1; fi
+	@grep -q "clock trim: .*under the margin" $(TRIM_SELFTEST)/trim.log || \
+	  { echo "trim self-test: the trim failed, but not on its check"; tail -5 $(TRIM_SELFTEST)/trim.log; exit 1; }
+	@echo "trim self-test: the trim's check caught the oversized edit: $$(grep -o 'clock trim: .*' $(TRIM_SELFTEST)/trim.log)"
 
 # IR FEED POINTS
 # The partitions' IR runs are fed at the top's M7 crossings, listed in committed files that
@@ -319,6 +319,6 @@ ci:
 	$(MAKE) xcheck xcheck-selftest
 	$(MAKE) -O -j 3 $(foreach level,$(LEVELS),signoff-$(level))
 	$(MAKE) -O -j 2 flow-feeder flow-engine
-	$(MAKE) flow-detector ir-sources-check eco-selftest
+	$(MAKE) flow-detector ir-sources-check trim-selftest
 	$(MAKE) -O -j 3 $(foreach level,$(LEVELS),verify-$(level))
 	$(MAKE) flat-timing-selftest

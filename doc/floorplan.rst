@@ -195,7 +195,7 @@ margin, since sign-off's extraction read that hop 8 ps slower than the flow's.
 That margin was not enough. The hop is already a chain of BUFx12f repeaters in SLVT,
 and sign-off's extraction read it 16 ps slower than the flow's on the layout of
 861ac55 (-8.1 against +8.0 ps on one bank-3 endpoint). The top's routed database
-therefore goes through a clock-delay ECO (``flow/eco.tcl``) before fill. For each
+therefore goes through a post-route clock trim (``flow/clock_trim.tcl``) before fill. For each
 spine bank it reads, on the flow's extraction, the worst setup slack into the bank
 from outside it at SS, the worst hold slack into it at FF, and the worst setup slack
 out of it at SS; paths inside a bank keep their timing. A bank whose incoming setup
@@ -210,16 +210,16 @@ cells moved that register from a bank-0 register into the north corridor, and th
 scan inputs into engines 0 and 1 lost 13.5 ps. The stage therefore reads the SDC
 again on the edited clocks and swaps every cell, registers aside, of a path still
 under 25 ps at SS for its SLVT twin, which has the same footprint and pins, so no
-wire changes. The laypnr repair on routed wires was tried for this first and
+wire changes. The placer's repair on routed wires was tried for this first and
 dropped: its working estimate read the bank-3 hop at -91 ps against +31 ps
 extracted, and it gave back 15 ps of that hop. The stage then measures the banks
 again and fails if an edit took the outgoing setup or the incoming hold under its
 margin, or if the swap lowered the worst hold at FF under its margin. ``make
-eco-selftest`` plants an assumed step of 1 ps and must see the stage fail (seen on
+trim-selftest`` plants an assumed step of 1 ps and must see the stage fail (seen on
 the routed database of 861ac55: three cells ahead of each of banks 1 to 3, and bank
 1's incoming hold at -19.1 ps).
 
-On the routed database of 861ac55 (rebuilt unchanged at 8 threads) the ECO put one
+On the routed database of 861ac55 (rebuilt unchanged at 8 threads) the trim put one
 cell ahead of bank 2 and one ahead of bank 3, each worth 22.8 ps at SS, and swapped
 17 cells. Bank 1 (incoming setup 10.4 ps) got no cell, since its incoming hold at FF
 (20.3 ps) has no room for one; the swap took it to 25.4 ps.

@@ -7,7 +7,9 @@ BUFx12f repeaters in SLVT; sign-off's extraction read it 16 ps slower than the
 flow's. The hop from that bank into its engine had more than 90 ps to spare, so the
 bank's clock is taken later by an ECO stage on the routed database
 (``flow/eco.tcl``, between routing and fill; see the floorplan document, "Top
-clock").
+clock"). The stage has since been renamed the post-route clock trim
+(``flow/clock_trim.tcl``, ``make trim-selftest``), so that "ECO" names only the FEC
+revision; its logic is unchanged, and this record keeps the names of the time.
 
 Build
 -----
@@ -63,7 +65,7 @@ failed at +14.8 ps and every setup endpoint at SS in ``func`` positive, the wors
 +3.9 ps (scan_in[4] into engine 1). That run was stopped before its shift-mode and
 electrical items ended, once the swap changed the layout.
 
-A first version of the stage ran the laypnr repair on routed wires after the edit, to
+A first version of the stage ran the placer's repair on routed wires after the edit, to
 win back the port paths. Its working estimate read the bank-3 hop at -91 ps against
 +31 ps extracted, it gave back 15 ps of that hop (+15.4 ps left) and it put 47 to 52
 buffers a round on nets "into or over blocks"; it was dropped for the VT swap.

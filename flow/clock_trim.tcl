@@ -1,9 +1,9 @@
-# CLOCK-DELAY ECO ON THE ROUTED DATABASE
+# POST-ROUTE CLOCK TRIM ON THE ROUTED DATABASE
 # The long spine hop from the feeder to a far bank is already a chain of the strongest
 # repeaters, and sign-off's extraction reads it some 16 ps slower than the flow's (the
 # whole run on the layout of 861ac55: -8.1 ps against the flow's +8.0 ps on one bank-3
 # endpoint). The hop that follows, from the bank into its engine, has more than 90 ps to
-# spare, so the bank's clock can be taken later. Each group named under eco.clock_delay
+# spare, so the bank's clock can be taken later. Each group named under clock_trim
 # is measured on the routed and extracted layout:
 #   in_setup   worst setup slack at the slow corner into the group from outside it,
 #   in_hold    worst hold slack at the fast corner into the group from outside it,
@@ -26,15 +26,15 @@ set_layers
 
 set block [ord::get_db_block]
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-set eco [setting eco clock_delay]
-proc eco {key} {
-  return [dict get $::eco $key]
+set trim [setting clock_trim]
+proc trim {key} {
+  return [dict get $::trim $key]
 }
 
-set report [open $work_dir/eco.rpt w]
-puts $report "clock-delay ECO of $level"
+set report [open $work_dir/trim.rpt w]
+puts $report "post-route clock trim of $level"
 puts $report [format "margins: setup %.1f ps, hold %.1f ps; %s at an assumed %.1f ps a cell, at most %d a group" \
-  [eco setup_margin] [eco hold_margin] [eco delay_cell] [eco delay_step] [eco max_cells]]
+  [trim setup_margin] [trim hold_margin] [trim delay_cell] [trim delay_step] [trim max_cells]]
 
 # GROUPS
 # A group is one of the trunk's register groups (cts.trunk.groups): its registers match
@@ -114,7 +114,7 @@ proc report_measures {title} {
   puts $::report "\n$title"
   puts $::report [format "  %-10s %10s %10s %10s" group in_setup in_hold out_setup]
   set values [dict create]
-  foreach name [eco groups] {
+  foreach name [trim groups] {
     set value [measure $name]
     dict set values $name $value
     puts $::report [format "  %-10s %10.2f %10.2f %10.2f" $name {*}$value]
@@ -124,25 +124,25 @@ proc report_measures {title} {
 }
 
 extract_parasitics -for_timing -ext_model_file $extraction_rules
-set before [report_measures "before the ECO (flow extraction, ps)"]
+set before [report_measures "before the trim (flow extraction, ps)"]
 
 # DECISION
-set step [eco delay_step]
+set step [trim delay_step]
 set plan [dict create]
 puts $report "\ndelay cells"
-foreach name [eco groups] {
+foreach name [trim groups] {
   lassign [dict get $before $name] in_setup in_hold out_setup
   set need 0
-  if {$in_setup < [eco setup_margin]} {
-    set need [expr {int(ceil(([eco setup_margin] - $in_setup) / $step))}]
+  if {$in_setup < [trim setup_margin]} {
+    set need [expr {int(ceil(([trim setup_margin] - $in_setup) / $step))}]
   }
-  set room_out [expr {int(floor(($out_setup - [eco setup_margin]) / $step))}]
-  set room_hold [expr {int(floor(($in_hold - [eco hold_margin]) / $step))}]
-  set count [tcl::mathfunc::max 0 [tcl::mathfunc::min $need $room_out $room_hold [eco max_cells]]]
+  set room_out [expr {int(floor(($out_setup - [trim setup_margin]) / $step))}]
+  set room_hold [expr {int(floor(($in_hold - [trim hold_margin]) / $step))}]
+  set count [tcl::mathfunc::max 0 [tcl::mathfunc::min $need $room_out $room_hold [trim max_cells]]]
   dict set plan $name $count
   set note ""
   if {$count < $need} {
-    set note "  (short of the $need needed: room out $room_out, room in hold $room_hold, cap [eco max_cells])"
+    set note "  (short of the $need needed: room out $room_out, room in hold $room_hold, cap [trim max_cells])"
   }
   puts $report [format "  %-10s %d%s" $name $count $note]
 }
@@ -169,8 +169,8 @@ dict for {name count} $plan {
   lassign [$tap getLocation] tx ty
   for {set i 0} {$i < $count} {incr i} {
     lappend touched [$tap_input getNet]
-    insert_buffer -load_pins [get_pins [$tap getName]/A] -buffer_cell [eco delay_cell] \
-      -location [list [um $tx] [um $ty]] -buffer_name eco_delay -net_name eco_delay_net
+    insert_buffer -load_pins [get_pins [$tap getName]/A] -buffer_cell [trim delay_cell] \
+      -location [list [um $tx] [um $ty]] -buffer_name trim_delay -net_name trim_delay_net
     set net [$tap_input getNet]
     $net setSigType $sig_type
     set cell [[$net getFirstOutput] getInst]
@@ -220,7 +220,7 @@ if {[llength $new_cells] > 0} {
 # Port budgets count from the clock's mean arrival at the registers, taken at the
 # register nearest the mean, so later banks move every port's budget: on the layout of
 # 861ac55 the two cells moved that register from bank 0 to the north corridor, and the
-# scan inputs into engines 0 and 1 lost 13.5 ps (+3.4 ps left). The laypnr repair on
+# scan inputs into engines 0 and 1 lost 13.5 ps (+3.4 ps left). The placer's repair on
 # routed wires is no help here: its working estimate read the bank-3 hop at -91 ps
 # against +31 ps extracted, and it gave back 15 ps of that hop. Every cell of a path that
 # is still under the setup margin at SS, registers aside, is swapped instead for its SLVT
@@ -244,7 +244,7 @@ proc worst_hold {} {
 set hold_before [worst_hold]
 set swaps {}
 foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1 \
-               -slack_max [eco setup_margin]] {
+               -slack_max [trim setup_margin]] {
   foreach point [get_property $end points] {
     set name [get_full_name [get_property $point pin]]
     set slash [string last / $name]
@@ -265,20 +265,20 @@ foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 10
     }
   }
 }
-puts $report "\nVT swap: [dict size $swaps] cells on paths under [eco setup_margin] ps at SS"
+puts $report "\nVT swap: [dict size $swaps] cells on paths under [trim setup_margin] ps at SS"
 dict for {name masters} $swaps {
   replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $masters 1]] 0]
   puts $report "  $name [lindex $masters 0] -> [lindex $masters 1]"
 }
 set hold_after [worst_hold]
 puts $report [format "worst hold at FF: %.2f ps before the swap, %.2f ps after" $hold_before $hold_after]
-if {$hold_after < [eco hold_margin] && $hold_after < $hold_before} {
+if {$hold_after < [trim hold_margin] && $hold_after < $hold_before} {
   close $report
-  error "clock-delay ECO: the VT swap took the worst hold to $hold_after ps, under the margin"
+  error "clock trim: the VT swap took the worst hold to $hold_after ps, under the margin"
 }
 
 if {[llength $new_cells] > 0 || [dict size $swaps] > 0} {
-  set after [report_measures "after the ECO (flow extraction, ps)"]
+  set after [report_measures "after the trim (flow extraction, ps)"]
   set faults {}
   dict for {name value} $after {
     lassign $value in_setup in_hold out_setup
@@ -288,23 +288,23 @@ if {[llength $new_cells] > 0 || [dict size $swaps] > 0} {
     }
     puts $report [format "  %-10s in_setup %+.2f ps, in_hold %+.2f ps, out_setup %+.2f ps" \
       $name [expr {$in_setup - $was_setup}] [expr {$in_hold - $was_hold}] [expr {$out_setup - $was_out}]]
-    if {$out_setup < [eco setup_margin]} {
+    if {$out_setup < [trim setup_margin]} {
       lappend faults "$name: out_setup $out_setup ps under the margin"
     }
-    if {$in_hold < [eco hold_margin]} {
+    if {$in_hold < [trim hold_margin]} {
       lappend faults "$name: in_hold $in_hold ps under the margin"
     }
-    if {$in_setup < [eco setup_margin]} {
+    if {$in_setup < [trim setup_margin]} {
       puts $report "  $name: in_setup still under the margin"
     }
   }
   if {[llength $faults] > 0} {
     close $report
-    error "clock-delay ECO: [join $faults {; }]"
+    error "clock trim: [join $faults {; }]"
   }
 } else {
   puts $report "\nno group under the setup margin and no cell to swap: the database is written unchanged"
 }
 close $report
 
-write_db $work_dir/eco.odb
+write_db $work_dir/trim.odb
