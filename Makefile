@@ -302,13 +302,39 @@ ir-sources-check: gds-detector
 	$(PYTHON) scripts/ir_sources.py --top $(BUILD)/detector/route/final.def --check signoff/feeder.sources.toml $(BUILD)/feeder/route/final.def
 
 # SIGN-OFF
-# One whole run at a time, since a run of the top takes most of the memory. Each level's
-# verdict is kept and the next level still runs; flat timing and the targets follow.
-signoff: all ir-sources-check
-	@status=0; for level in $(LEVELS); do \
-	  signoff run -j $(SIGNOFF_THREADS) signoff/$$level.toml --out $(BUILD)/signoff/$$level > $(BUILD)/signoff_$$level.log 2>&1 \
-	    || status=1; tail -n 1 $(BUILD)/signoff_$$level.log; \
-	  grep -qx "SIGNOFF PASS .*\|SIGNOFF PASS" $(BUILD)/signoff_$$level.log || status=1; done; \
+# The partitions' whole runs go while the top is still being built, one after the other; the
+# top's own run, which takes up to 36 GB, starts once both have ended. Each run's log, its
+# wall time and the peak memory of its largest process are kept beside it, and a failing
+# level does not stop the next one. Flat timing and the target checks follow, and the
+# target fails if any level's verdict is not SIGNOFF PASS. --record writes the figures of
+# every level to runs/signoff.csv.
+SIGNOFF_FLAGS    ?= --record
+signoff_threads   = $(if $(filter detector,$(1)),10,6)
+signoff_after_engine   :=
+signoff_after_feeder   := signoff-run-engine
+signoff_after_detector := signoff-run-engine signoff-run-feeder
+signoff_needs_engine   := gds-engine views-engine
+signoff_needs_feeder   := gds-feeder views-feeder
+signoff_needs_detector := gds-detector ir-sources-check
+
+define signoff_run
+.PHONY: signoff-run-$(1)
+signoff-run-$(1): $$(signoff_needs_$(1)) | $$(signoff_after_$(1))
+	@mkdir -p $(BUILD)/signoff
+	@echo "whole sign-off of $(1) at -j $$(call signoff_threads,$(1)), started $$$$(date -u +%H:%M)"
+	@/usr/bin/time -f "%e s wall, %M KB largest process" -o $(BUILD)/signoff_$(1).time \
+	  signoff run -j $$(call signoff_threads,$(1)) $(SIGNOFF_FLAGS) signoff/$(1).toml --out $(BUILD)/signoff/$(1) \
+	  > $(BUILD)/signoff_$(1).log 2>&1 || true
+	@echo "$$$$(tail -n 1 $(BUILD)/signoff_$(1).log) ($$$$(tail -n 1 $(BUILD)/signoff_$(1).time))"
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_run,$(level))))
+
+signoff:
+	@rm -f $(foreach level,$(LEVELS),$(BUILD)/signoff_$(level).log)
+	@status=0; $(MAKE) -O -j 3 all $(foreach level,$(LEVELS),signoff-run-$(level)) || status=1; \
+	for level in $(LEVELS); do \
+	  grep -qx "SIGNOFF PASS .*\|SIGNOFF PASS" $(BUILD)/signoff_$$level.log 2>/dev/null \
+	    || { echo "$$level: no SIGNOFF PASS"; status=1; }; done; \
 	$(MAKE) flat-timing targets targets-selftest || status=1; \
 	exit $$status
 
