@@ -7,6 +7,10 @@
 #                         takes one (build/LEVEL/trim/), fill and picture: build/LEVEL/route/final.def
 #   make gds-LEVEL        layout merged with the cells' and partitions' GDS: build/LEVEL/route/final.gds
 #   make views-LEVEL      abstract LEF and slow, typical and fast timing views of a routed partition
+#   make handoff-LEVEL    hand-off folder build/LEVEL/handoff/: SDC of each mode, SPEF, netlist,
+#                         for the top also its LEF and timing views, a manifest of SHA-256 sums
+#                         and the check of LEF pins and timing views (scripts/check_handoff.py)
+#   make handoff          hand-off folders of every level
 #   make check-LEVEL      floorplan, pin, macro, scan and layer check of the placed DEF
 #   make image-LEVEL      picture of the placed layout: build/LEVEL/place/LEVEL.png
 #   make signoff-LEVEL    sign-off lock, design and bench checks
@@ -42,7 +46,7 @@ $(BUILD)/detector/%: private THREADS := 8
 # HAND-OFF VIEWS
 # Every level's GDS, netlist, SPEF and DEF (build/LEVEL/route/), and the partitions' LEF
 # and timing views (build/LEVEL/views/). The constraints are constraints/LEVEL_MODE.sdc.
-all: $(foreach level,$(LEVELS),gds-$(level)) views-feeder views-engine
+all: $(foreach level,$(LEVELS),gds-$(level)) views-feeder views-engine handoff
 
 include tools/tools.mk
 include tools/equiv.mk
@@ -265,6 +269,85 @@ clean-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# HAND-OFF VIEWS OF THE TOP
+# build/LEVEL/handoff/ holds what chip integration takes beside the GDS: for the top its
+# abstract LEF, timing views at each corner, SPEF and netlist, and for a partition its SPEF
+# and netlist, its views being reused from build/LEVEL/views/. Each folder also holds the
+# SDC of each mode and a manifest of SHA-256 sums over all of these and the GDS, and
+# scripts/check_handoff.py reads the timing views back and compares the LEF's pins with
+# the DEF's.
+# The top's timing views come from one session a corner, each with the partitions' views of
+# its own corner: written from a session with the slow and fast corners loaded, the fast view
+# kept the slow minimum period. The kit's extraction rules hold a single RC model, so one
+# SPEF serves every corner.
+HANDOFF_MODES := func shift
+
+# Clock, registered output and registered input whose arcs the check reads at each corner.
+detector_PROBE := clk ext_valid apr_valid
+engine_PROBE   := clk ext_valid apr_valid
+feeder_PROBE   := clk stat_dropped smp_valid
+
+# $(1): level, $(2): folder
+handoff_libs = $(foreach corner,$(CORNERS),$(2)/$(1)_$(corner).lib)
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(2)/$(1)_$(mode).sdc)
+
+# $(1): level, $(2): hand-off folder, $(3): routed database, $(4): files to list
+define handoff_manifest
+	@{ echo "# $(1) from $(3)"; \
+	  echo "# $(1).spef: the one RC model of the kit's extraction rules, for every corner"; \
+	  cd $(2) && sha256sum $(foreach file,$(4),$$(realpath --relative-to=. $(abspath $(file)))); } > $(2)/manifest.sha256.new
+	@mv $(2)/manifest.sha256.new $(2)/manifest.sha256
+endef
+
+# $(1): level, $(2): hand-off folder, $(3): LEF, $(4): DEF, $(5): folder of the timing views
+define handoff_check
+	@$(PYTHON) scripts/check_handoff.py --cell $(1) --lef $(3) --def $(4) \
+	  $(foreach corner,$(CORNERS),--lib $(corner)=$(5)/$(1)_$(corner).lib) --probe $($(1)_PROBE) \
+	  --manifest $(2)/manifest.sha256 --work $(2)/session/check --pnr "$(PNR_RUN)" > $(2)/check.rpt 2>&1 \
+	  || { cat $(2)/check.rpt; rm -f $(2)/manifest.sha256; exit 1; }
+	@cat $(2)/check.rpt
+endef
+
+.PHONY: handoff $(foreach level,$(LEVELS),handoff-$(level))
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+$(foreach level,$(LEVELS),$(eval handoff-$(level): $(BUILD)/$(level)/handoff/manifest.sha256))
+
+# The top or a revision of it. $(1): routed database (ROUTED_DB), with the DEF and GDS
+# beside it, $(2): hand-off folder (WORK_DIR), $(3): the targets that make them.
+define top_handoff
+$(2)/inputs.sum: $(3) $$(foreach block,$$(detector_BLOCKS),views-$$(block)) FORCE
+	$$(call stamp,$(1) flow/setup.tcl flow/handoff.tcl scripts/check_handoff.py $$(call handoff_sdcs,detector,constraints) \
+	  $$(foreach block,$$(detector_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef $$(call handoff_libs,$$(block),$(BUILD)/$$(block)/views)),$(CORNERS))
+
+$(2)/manifest.sha256: $(2)/inputs.sum
+	@echo "hand-off views of the top from $(1)"
+	@rm -f $$@
+	@mkdir -p $(2)/session
+	@$$(foreach corner,$(CORNERS),$$(detector_FLOW) WORK_DIR=$(2) ROUTED_DB=$(1) CORNER=$$(corner) CORNER_LIBS="$$($$(corner)_LIBS)" \
+	  BLOCK_LIBS="$$(foreach block,$$(detector_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_$$(corner).lib)" \
+	  $$(PNR_RUN) flow/handoff.tcl > $(2)/session/handoff_$$(corner).log 2>&1 || { tail -20 $(2)/session/handoff_$$(corner).log; exit 1; };)
+	@cp $$(call handoff_sdcs,detector,constraints) $(2)/
+	$$(call handoff_manifest,detector,$(2),$(1),$(2)/detector.lef $$(call handoff_libs,detector,$(2)) $(2)/detector.spef $(2)/detector.v $$(call handoff_sdcs,detector,$(2)) $$(dir $(1))final.gds)
+	$$(call handoff_check,detector,$(2),$(2)/detector.lef,$$(dir $(1))final.def,$(2))
+endef
+
+$(eval $(call top_handoff,$(BUILD)/detector/route/final.odb,$(BUILD)/detector/handoff,gds-detector))
+
+# $(1): partition, $(2): hand-off folder
+define partition_handoff
+$(2)/manifest.sha256: $(BUILD)/$(1)/route/final.gds $(BUILD)/$(1)/views/$(1).lef $$(call handoff_sdcs,$(1),constraints) scripts/check_handoff.py
+	@echo "hand-off views of $(1)"
+	@rm -f $$@
+	@mkdir -p $(2)/session
+	@cp $(BUILD)/$(1)/route/final.v $(2)/$(1).v
+	@cp $(BUILD)/$(1)/route/final.spef $(2)/$(1).spef
+	@cp $$(call handoff_sdcs,$(1),constraints) $(2)/
+	$$(call handoff_manifest,$(1),$(2),$(BUILD)/$(1)/route/final.odb,$(BUILD)/$(1)/views/$(1).lef $$(call handoff_libs,$(1),$(BUILD)/$(1)/views) $(2)/$(1).spef $(2)/$(1).v $$(call handoff_sdcs,$(1),$(2)) $(BUILD)/$(1)/route/final.gds)
+	$$(call handoff_check,$(1),$(2),$(BUILD)/$(1)/views/$(1).lef,$(BUILD)/$(1)/route/final.def,$(BUILD)/$(1)/views)
+endef
+
+$(foreach level,$(detector_BLOCKS),$(eval $(call partition_handoff,$(level),$(BUILD)/$(level)/handoff)))
 
 # CHECK CASES
 # The slack check must fail on a negative slack that the pending list does not name.
