@@ -44,6 +44,11 @@ trunk about 95 ps slower than the routed and extracted wires do, and the feeder'
 about 27 ps later, so most of the planned 80 ps offset is gone after routing. Only
 the routed repair then closes the hop.
 
+Note: the two figures above are of different kinds (a late arrival against the
+capture clock of a path report, which carries the early derate), and the 95 ps does
+not stand; the like-for-like comparison is in the run record of the clock-tree
+estimate.
+
 Clock-pin slew in the ring node
 -------------------------------
 
