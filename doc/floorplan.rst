@@ -190,10 +190,10 @@ After routing, the trunk's late arrivals at SS read 16 to 24 ps earlier than in 
 clock-tree stage along the south corridor, and about 46 ps earlier on the north
 risers, because the stage prices the trunk's lone M6 and M7 wires at the kit's mean
 capacitance. Every bank and the feeder's pin move together, so the offsets that the
-tree builds stay within 8 ps after routing (bank 3 sits 73 ps after bank 0 in the tree
-stage and 72.6 ps routed). They fall short of the plan by up to a delay cell, since
-the balancing adds whole cells of about 22 ps, and the routed repair closes the hop
-from the feeder to the far banks. At the top it keeps 15 ps of setup
+tree builds stay within 8 ps after routing (bank 3 sits 73.3 ps after bank 0 in the
+tree stage and 72.6 ps routed, against 80 planned). They differ from the plan by up
+to 14 ps, since the balancing adds whole cells of about 22 ps, and the routed repair
+closes the hop from the feeder to the far banks. At the top it keeps 15 ps of setup
 margin, since sign-off's extraction read that hop 8 ps slower than the flow's.
 
 That margin was not enough. The hop is already a chain of BUFx12f repeaters in SLVT,

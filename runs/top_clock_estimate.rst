@@ -8,7 +8,7 @@ comparison mixed two kinds of arrival. The 565 ps is the late arrival that the t
 balancing reads (``arrival_max_rise``, with the 5% late derate), while the 471 ps was
 the capture clock of a setup path report, which carries the early derate and the
 reconvergence credit. Compared like for like, the tree stage predicts every bank's
-offset from the feeder within 8 ps, and its absolute arrivals are 16 to 24 ps
+offset within 8 ps of the routed layout, and its absolute arrivals are 16 to 24 ps
 pessimistic along the south trunk and about 46 ps pessimistic on the north risers.
 
 Method
@@ -88,39 +88,33 @@ Late arrival at SS in ps (group: mean over its registers; partitions: clock pin)
      - as routed
      - 194.6 / 210.2 / 206.8 / 201.2
 
-Offset of each bank from the feeder's pin (bank minus pin, ps):
+Offset of each bank from bank 0 (ps; the plan sets bank 0 on the feeder's effective
+arrival, its pin plus the insertion of its timing view, and the other banks later by
+their offsets):
 
 .. list-table::
    :header-rows: 1
 
    * - bank
-     - planned offset
+     - planned
      - tree stage
      - routed, before trim
-   * - 0
-     - 0
-     - 286.2
-     - 286.8
    * - 1
      - 30
-     - 315.9
-     - 323.5
+     - 29.7
+     - 36.7
    * - 2
      - 55
-     - 354.7
-     - 356.2
+     - 68.5
+     - 69.4
    * - 3
      - 80
-     - 359.5
-     - 359.4
+     - 73.3
+     - 72.6
 
-The planned offsets are counted from the feeder's effective arrival (pin plus the
-insertion of its timing view, about 290 ps), so the columns read as differences
-between banks: bank 3 sits 73.3 ps after bank 0 in the tree stage and 72.6 ps routed,
-bank 2 68.5 and 69.4 ps. The tree therefore builds its offsets, and routing keeps
-them. The offsets fall short of the plan (bank 2 gets 68 of 55, bank 3 73 of 80)
-because the balancing adds whole delay cells of about 22 ps and stops below a full
-cell.
+The tree therefore builds its offsets, and routing keeps them within 8 ps. They differ
+from the plan by up to 14 ps because the balancing adds whole delay cells of about
+22 ps and stops once a target is within a cell of the latest.
 
 Cause of the absolute difference
 --------------------------------
