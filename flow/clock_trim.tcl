@@ -259,6 +259,10 @@ foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 10
     if {[get_property [get_cells [$inst getName]] is_sequential]} {
       continue
     }
+    # Port buffers are held as the pin placement left them.
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     set twin [slvt_twin [[$inst getMaster] getName]]
     if {$twin ne ""} {
       dict set swaps [$inst getName] [list [[$inst getMaster] getName] $twin]

@@ -127,7 +127,8 @@ if {[llength $row] > 0} {
     set inst [dict get $placement inst]
     lassign [macro_size $inst] width height
     place_one $inst $x $y R0
-    set x [snap [expr {$x + $width + $channel + $site_width - 1e-6}] $site_width]
+    # Snapped down, so that no channel is wider than its limit.
+    set x [snap [expr {$x + $width + $channel}] $site_width]
   }
 }
 

@@ -165,11 +165,11 @@ def check_channels(design, settings, sizes, limit, grid):
     for west, east in zip(boxes, boxes[1:]):
         gap = east[0] - west[2]
         beside = min(west[3], east[3]) - max(west[1], east[1]) > 0
-        good = beside and 0 < gap <= limit + grid + 1e-9
+        good = beside and 0 < gap <= limit + 1e-9
         ok &= good
         side = "" if beside else ", not side by side"
         lines.append(f"  {west[4]} to {east[4]}: {gap:.3f} um{side}{'' if good else '  FAIL'}")
-    return ok, [f"channels: {len(boxes) - 1} between {len(boxes)} partitions, at most {limit:g} um on the {grid:g} um site grid"] + lines
+    return ok, [f"channels: {len(boxes) - 1} between {len(boxes)} partitions, at most {limit:g} um"] + lines
 
 
 # THRESHOLD VOLTAGE
