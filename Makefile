@@ -15,7 +15,9 @@
 #   make image-LEVEL      picture of the placed layout: build/LEVEL/place/LEVEL.png
 #   make signoff-LEVEL    sign-off lock, design and bench checks
 #   make early-LEVEL      sign-off constraint and tap checks on the placed DEF
-#   make slack-LEVEL      negative slack of the final layout must stand in signoff/pending
+#   make timing-LEVEL     the final layout extracted and timed as sign-off does it, one session
+#                         a mode and corner: build/LEVEL/timing/timing.rpt
+#   make slack-LEVEL      negative slack of the final layout (timing-LEVEL) must stand in signoff/pending
 #   make flow-LEVEL       GDS, floorplan check, picture, early sign-off and slack check of one level
 #   make verify-LEVEL     equivalence and scan flush of the routed netlist, each with its self-test
 #   make check-cases      the floorplan check must reject each bad case in tests/cases
@@ -253,7 +255,7 @@ image-$(1): $(BUILD)/$(1)/place/placed.def
 signoff-$(1):
 	signoff run -j $(THREADS) signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/$(1)
 
-slack-$(1): $$(if $$(filter cts,$$($(1)_LAST)),$(BUILD)/$(1)/cts/cts.odb,$(BUILD)/$(1)/route/final.def)
+slack-$(1): $$(if $$(filter cts,$$($(1)_LAST)),$(BUILD)/$(1)/cts/cts.odb,$(BUILD)/$(1)/route/final.def $(BUILD)/$(1)/timing/timing.rpt)
 	@$(PYTHON) scripts/check_slack.py --level $(1) --pending signoff/pending \
 	  --report $$(if $$(filter cts,$$($(1)_LAST)),$(BUILD)/$(1)/cts/cts.rpt,$(BUILD)/$(1)/route/final.rpt)
 
@@ -376,6 +378,47 @@ trim-selftest: $(BUILD)/detector/route/route.odb
 	@grep -q "clock trim: .*under the margin" $(TRIM_SELFTEST)/trim.log || \
 	  { echo "trim self-test: the trim failed, but not on its check"; tail -5 $(TRIM_SELFTEST)/trim.log; exit 1; }
 	@echo "trim self-test: the trim's check caught the oversized edit: $$(grep -o 'clock trim: .*' $(TRIM_SELFTEST)/trim.log)"
+
+# TIMING AS SIGN-OFF TIMES IT
+# The final layout is extracted again as sign-off extracts it, by OpenRCX in an openroad
+# session from the DEF (flow/extract.tcl), and timed in one session for each mode and corner,
+# each reading that SPEF ahead of the SDC (flow/timing.tcl). The flow's own extraction read
+# the long spine hops up to 16 ps faster than sign-off, and its sessions with both corners
+# loaded took the port budgets from another register. build/LEVEL/timing/ holds the SPEF and,
+# for each mode and corner, a summary with the port groups (MODE_CORNER.rpt), the worst
+# paths, the slack of every endpoint and the constraints as read. timing.rpt joins the
+# summaries, and the slack check reads it in place of final.rpt.
+TIMING_MODES   := func shift
+TIMING_CORNERS := slow typical fast
+
+# $(1): level, $(2): mode, $(3): corner
+timing_session = $($(1)_FLOW) WORK_DIR=$(BUILD)/$(1)/timing ROUTED_DB=$(BUILD)/$(1)/route/final.odb \
+  SPEF=$(BUILD)/$(1)/timing/signoff_rc.spef MODE=$(2) SDC=constraints/$(1)_$(2).sdc CORNER=$(3) CORNER_LIBS="$($(3)_LIBS)" \
+  BLOCK_LIBS="$(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/views/$(block)_$(3).lib)" \
+  $(PNR_RUN) flow/timing.tcl > $(BUILD)/$(1)/timing/$(2)_$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/timing/$(2)_$(3).log; exit 1; }
+
+timing_reports = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(BUILD)/$(1)/timing/$(mode)_$(corner).rpt))
+
+define timing_rules
+.PHONY: timing-$(1)
+timing-$(1): $(BUILD)/$(1)/timing/timing.rpt
+
+$(BUILD)/$(1)/timing/inputs.sum: $(BUILD)/$(1)/route/final.def FORCE
+	$$(call stamp,$$< $$(foreach mode,$(TIMING_MODES),constraints/$(1)_$$(mode).sdc) flow/setup.tcl flow/extract.tcl flow/timing.tcl \
+	  $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef $$(foreach corner,$(TIMING_CORNERS),$(BUILD)/$$(block)/views/$$(block)_$$(corner).lib)),$(TIMING_MODES) $(TIMING_CORNERS) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(MACRO_LIBS))
+
+$(BUILD)/$(1)/timing/timing.rpt: $(BUILD)/$(1)/timing/inputs.sum
+	@echo "timing of $(1) as at sign-off"
+	@rm -f $$@
+	@$$($(1)_FLOW) DEF=$(BUILD)/$(1)/route/final.def SPEF=$$(@D)/signoff_rc.spef \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/extract.tcl > $$(@D)/extract.log 2>&1 || { tail -20 $$(@D)/extract.log; exit 1; }
+	@$$(foreach mode,$(TIMING_MODES),$$(foreach corner,$(TIMING_CORNERS),$$(call timing_session,$(1),$$(mode),$$(corner));))
+	@cat $$(call timing_reports,$(1)) > $$@.new
+	@mv $$@.new $$@
+	@grep -E '^(mode|worst slack)' $$@ | paste - - - | awk '{printf "%-6s %-8s setup %9s ps, hold %9s ps\n", $$$$2, $$$$4, $$$$8, $$$$12}'
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call timing_rules,$(level))))
 
 # IR FEED POINTS
 # The partitions' IR runs are fed at the top's M7 crossings, listed in committed files that

@@ -1,21 +1,47 @@
 #!/usr/bin/env python3
 """Fail on negative slack in a level's final layout report unless signoff/pending lists it."""
 import argparse
+import os
 import re
 import sys
 
 
 def read_slacks(report_path):
-    slacks = {}
+    """Worst setup and hold slack of each session: {label: {"max": ps, "min": ps}}.
+
+    The final layout report holds one session; the timing stage's report holds one block
+    for each mode and corner, each headed 'mode MODE corner CORNER'.
+    """
+    sessions = {}
+    label = "final"
     with open(report_path) as handle:
         for line in handle:
-            match = re.match(r"worst slack (max|min) (-?[0-9.]+)$", line.strip())
+            line = line.strip()
+            header = re.match(r"mode (\S+) corner (\S+)$", line)
+            if header:
+                label = f"{header.group(1)}/{header.group(2)}"
+                if label in sessions:
+                    raise SystemExit(f"slack check: {label} appears twice in {report_path}")
+                sessions[label] = {}
+                continue
+            match = re.match(r"worst slack (max|min) (-?[0-9.]+)$", line)
             if match:
-                slacks.setdefault(match.group(1), float(match.group(2)))
-    for kind in ("max", "min"):
-        if kind not in slacks:
-            raise SystemExit(f"slack check: no 'worst slack {kind}' line in {report_path}")
-    return slacks
+                sessions.setdefault(label, {}).setdefault(match.group(1), float(match.group(2)))
+    if not sessions:
+        raise SystemExit(f"slack check: no 'worst slack' line in {report_path}")
+    for label, slacks in sessions.items():
+        for kind in ("max", "min"):
+            if kind not in slacks:
+                raise SystemExit(f"slack check: no 'worst slack {kind}' line for {label} in {report_path}")
+    return sessions
+
+
+def timing_report(report_path):
+    """The timing stage's report beside a final layout report (build/LEVEL/timing/timing.rpt)."""
+    folder, name = os.path.split(os.path.abspath(report_path))
+    if name != "final.rpt" or os.path.basename(folder) != "route":
+        return None
+    return os.path.join(os.path.dirname(folder), "timing", "timing.rpt")
 
 
 def pending_rows(pending_path):
@@ -41,20 +67,34 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--timing", help="timing stage report, read in place of --report where it exists "
+                        "(default: timing/timing.rpt beside the route folder of a final.rpt)")
     args = parser.parse_args()
 
-    slacks = read_slacks(args.report)
+    # Sign-off timing, where the stage has run, stands in for the layout's own report.
+    report = args.report
+    timing = args.timing or timing_report(args.report)
+    if timing and os.path.exists(timing):
+        if os.path.exists(args.report) and os.path.getmtime(timing) < os.path.getmtime(args.report):
+            print(f"FAIL {args.level}: {timing} is older than {args.report}")
+            return 1
+        report = timing
+    print(f"slack of {args.level} from {report}")
+
+    sessions = read_slacks(report)
     key = listed(pending_rows(args.pending), args.level)
     failed = False
-    for kind, name in (("max", "setup"), ("min", "hold")):
-        value = slacks[kind]
-        if value >= 0:
-            print(f"pass {args.level} {name}: worst slack {value:+.2f} ps")
-        elif key:
-            print(f"open {args.level} {name}: worst slack {value:+.2f} ps, listed as {key}")
-        else:
-            print(f"FAIL {args.level} {name}: worst slack {value:+.2f} ps, not listed in {args.pending}")
-            failed = True
+    for label, slacks in sessions.items():
+        where = "" if label == "final" else f" {label}"
+        for kind, name in (("max", "setup"), ("min", "hold")):
+            value = slacks[kind]
+            if value >= 0:
+                print(f"pass {args.level} {name}{where}: worst slack {value:+.2f} ps")
+            elif key:
+                print(f"open {args.level} {name}{where}: worst slack {value:+.2f} ps, listed as {key}")
+            else:
+                print(f"FAIL {args.level} {name}{where}: worst slack {value:+.2f} ps, not listed in {args.pending}")
+                failed = True
     return 1 if failed else 0
 
 
