@@ -75,7 +75,9 @@
       "+test=stop +seed=4",
       "+test=reset +seed=5",
       "+test=taps +seed=6",
-      "+test=over_rate +seed=7"
+      "+test=over_rate +seed=7",
+      "+test=restart +seed=8",
+      "+test=ring_rule +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

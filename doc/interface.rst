@@ -123,9 +123,14 @@ the register is reset in that case anyway. After a core reset the ring node
 takes a new request only once the handshake has returned to idle.
 
 Write and error responses carry data 0. A write to ID is ignored. Addresses
-0x0A to 0x0F and 0x14 to 0xFF are not mapped. A request for this node that
-arrives while an access is pending is dropped without a reply, and a request
-whose first word arrives in the last cycle of a ring reset is served.
+0x0A to 0x0F and 0x14 to 0xFF are not mapped. A request whose first word
+arrives in the last cycle of a ring reset is served.
+
+While a request is served, another request for this node is dropped without a
+reply, and its access is not made, if its first word arrives two or more cycles
+before the last word of the first request's reply leaves. One that arrives
+later is served. Only a ring master that breaks the one-request rule can send
+such a request.
 
 Registers
 ---------
@@ -199,3 +204,12 @@ Outcomes where requests meet
 * An a-priori word and a due cycle of another slot cannot meet: due cycles are
   unique.
 * A commit and a launch in the same cycle: the launch takes the new set.
+* A ring packet and a reply of this node meet only when the ring master breaks
+  the one-request rule. Forwarded packets keep their two-cycle latency and the
+  reply gives way. Once the access is done, the reply head leaves in the first
+  cycle for which ``ring_out`` was idle in the cycle before and ``ring_in`` two
+  cycles before. The reply data leaves in the first later cycle that no
+  forwarded word takes. A forwarded packet that arrives in the cycle before the
+  reply head leaves therefore goes out between the reply's two words, and
+  ``ring_out`` carries four valid words in a row: reply head, the forwarded
+  packet, reply data.

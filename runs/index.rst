@@ -90,6 +90,16 @@ partitions).
      - n/a
      - n/a
      - 23 of 30, then 25, then 26 caught; feeder 24, then 26
+   * - `mutants_second <mutants_second.rst>`__
+     - detector, feeder
+     - bench mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 survivors: 1 caught by a new run, 1 by an RTL assertion, 9 unseen
    * - `routing_first <routing_first.rst>`__
      - engine
      - routed, GDS

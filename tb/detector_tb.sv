@@ -725,6 +725,13 @@ module detector_tb;
   int          last_packet_end = -10;
   event        request_word1_sent;
 
+  // Every ring word by ring cycle, while a case breaks the one-request rule
+  bit          ring_raw = 1'b0;
+  int          raw_in_cycle[$];
+  logic [15:0] raw_in_word[$];
+  int          raw_out_cycle[$];
+  logic [15:0] raw_out_word[$];
+
   function automatic void take_packet(logic [15:0] word0, logic [15:0] word1, int start);
     if (forward_open) begin
       forward_open = 1'b0;
@@ -758,6 +765,14 @@ module detector_tb;
     if (!ring_rst_n) begin
       if (ring_out_valid)
         fail("ring_out_valid while the ring is in reset");
+      receiving = 1'b0;
+      return;
+    end
+    if (ring_raw) begin
+      if (ring_out_valid) begin
+        raw_out_cycle.push_back(ring_cycle);
+        raw_out_word.push_back(ring_out_data);
+      end
       receiving = 1'b0;
       return;
     end
@@ -808,6 +823,10 @@ module detector_tb;
       ring_in_valid = word.valid;
       if (word.valid)
         ring_in_data = word.data;
+      if (ring_raw && word.valid) begin
+        raw_in_cycle.push_back(ring_cycle);
+        raw_in_word.push_back(word.data);
+      end
       if (word.kind == REQUEST_DATA)
         -> request_word1_sent;
       if (word.kind == FORWARD_HEAD) begin
@@ -918,6 +937,171 @@ module detector_tb;
     repeat (8)
       @(posedge ring_clk);
   endtask
+
+  // RING RULE CASES
+  logic [15:0] ring_model[logic [7:0]];    // expected register values
+  int          drops_at_edge = 0;          // requests dropped two cycles before a reply's last word
+  int          serves_at_edge = 0;         // requests served one cycle before it
+  int          split_replies = 0;
+
+  task automatic ring_push_packet(input logic [15:0] word0, input logic [15:0] word1, input int idle);
+    ring_tx.push_back('{1'b1, word0, PLAIN});
+    ring_tx.push_back('{1'b1, word1, PLAIN});
+    repeat (idle)
+      ring_tx.push_back('{1'b0, 16'h0, PLAIN});
+  endtask
+
+  // Packets for other nodes, each followed by two idle cycles
+  task automatic ring_push_traffic(input int packets);
+    logic [15:0] word0;
+    for (int n = 0; n < packets; n++) begin
+      case (n % 4)
+        0: word0 = {2'b01, 6'(random_range(1, 63)), 8'(random_word())};
+        1: word0 = {2'b10, 6'(random_range(1, 63)), 8'(random_word())};
+        2: word0 = {2'b11, 6'(random_range(0, 63)), 8'(random_word())};
+        default: word0 = {2'b00, 6'(random_range(0, 63)), 8'(random_word())};
+      endcase
+      ring_push_packet(word0, 16'(random_word()), 2);
+    end
+  endtask
+
+  task automatic ring_raw_start();
+    @(posedge ring_clk);
+    while (ring_tx.size() > 0 || forward_open || receiving)
+      @(posedge ring_clk);
+    repeat (4)
+      @(posedge ring_clk);
+    raw_in_cycle.delete();
+    raw_in_word.delete();
+    raw_out_cycle.delete();
+    raw_out_word.delete();
+    ring_raw = 1'b1;
+  endtask
+
+  task automatic ring_raw_stop();
+    while (ring_tx.size() > 0)
+      @(posedge ring_clk);
+    repeat (RING_TIMEOUT)
+      @(posedge ring_clk);
+    ring_raw = 1'b0;
+  endtask
+
+  function automatic logic [15:0] ring_model_write(logic [7:0] address, logic [15:0] data);
+    if (address == ADDR_CONTROL)
+      return {15'd0, data[0]};
+    if (address == ADDR_SCALE)
+      return {12'd0, data[3:0]};
+    if (address >= ADDR_TAP_X0 && address < ADDR_TAP_X0 + 8'd6)
+      return {8'd0, data[7:0]};
+    return ring_model[address];
+  endfunction
+
+  // Checks every word that left the node against the words that arrived. Forwarded words
+  // leave two cycles after they arrive. A request for this node is served unless its first
+  // word arrives two or more cycles before the last word of the reply still pending, and the
+  // other words on ring_out must be the replies of the served requests, in order. A reply head
+  // follows a cycle with no word leaving and, before it, one with no word arriving. Its data
+  // takes the first later cycle that no forwarded word takes.
+  function automatic void check_raw_ring(string label, bit split_expected);
+    logic [15:0] forward_due[int];
+    bit          forward_cycle[int];
+    bit          input_cycle[int];
+    bit          output_cycle[int];
+    logic [15:0] others[$];
+    int          other_cycles[$];
+    logic [15:0] head;
+    logic [15:0] expected_head;
+    logic [15:0] expected_data;
+    logic [1:0]  op;
+    int          start;
+    int          served;
+    int          last_word;
+    int          free;
+
+    for (int n = 0; n + 1 < raw_in_cycle.size(); n += 2) begin
+      head = raw_in_word[n];
+      op = head[15:14];
+      start = raw_in_cycle[n];
+      if (raw_in_cycle[n + 1] != start + 1)
+        fail($sformatf("%s: bench stimulus, packet words in ring cycles %0d and %0d", label, start, raw_in_cycle[n + 1]));
+      if ((op == 2'b01 || op == 2'b10) && head[13:8] == 6'd0)
+        continue;
+      forward_due[start + 2] = (op == 2'b01 || op == 2'b10) ? {op, head[13:8] - 6'd1, head[7:0]} : head;
+      forward_due[start + 3] = raw_in_word[n + 1];
+    end
+    if (raw_in_cycle.size() % 2 != 0)
+      fail($sformatf("%s: bench stimulus, odd number of ring words", label));
+    foreach (forward_due[c])
+      forward_cycle[c] = 1'b1;
+    foreach (raw_in_cycle[i])
+      input_cycle[raw_in_cycle[i]] = 1'b1;
+    foreach (raw_out_cycle[i])
+      output_cycle[raw_out_cycle[i]] = 1'b1;
+
+    // forwarded words
+    foreach (raw_out_cycle[i]) begin
+      if (forward_due.exists(raw_out_cycle[i])) begin
+        if (raw_out_word[i] !== forward_due[raw_out_cycle[i]])
+          fail($sformatf("%s: ring cycle %0d carries %h, expected forwarded word %h", label,
+                         raw_out_cycle[i], raw_out_word[i], forward_due[raw_out_cycle[i]]));
+        forward_due.delete(raw_out_cycle[i]);
+      end else begin
+        others.push_back(raw_out_word[i]);
+        other_cycles.push_back(raw_out_cycle[i]);
+      end
+    end
+    foreach (forward_due[c])
+      fail($sformatf("%s: forwarded word %h due in ring cycle %0d did not leave", label, forward_due[c], c));
+
+    // requests for this node and their replies
+    served = 0;
+    for (int n = 0; n + 1 < raw_in_cycle.size(); n += 2) begin
+      head = raw_in_word[n];
+      op = head[15:14];
+      start = raw_in_cycle[n];
+      if (!((op == 2'b01 || op == 2'b10) && head[13:8] == 6'd0))
+        continue;
+      if (served > 0) begin
+        last_word = 2 * served - 1 < other_cycles.size() ? other_cycles[2 * served - 1] : 1 << 30;
+        if (start <= last_word - 2) begin
+          if (start == last_word - 2)
+            drops_at_edge++;
+          continue;
+        end
+        if (start == last_word - 1)
+          serves_at_edge++;
+      end
+      expected_head = {2'b11, 1'b0, 5'd0, head[7:0]};
+      expected_data = op == 2'b10 ? 16'h0000 : ring_model[head[7:0]];
+      if (op == 2'b10)
+        ring_model[head[7:0]] = ring_model_write(head[7:0], raw_in_word[n + 1]);
+      if (2 * served + 1 >= others.size()) begin
+        fail($sformatf("%s: no reply to request %h %h in ring cycle %0d", label, head, raw_in_word[n + 1], start));
+      end else begin
+        if (others[2 * served] !== expected_head || others[2 * served + 1] !== expected_data)
+          fail($sformatf("%s: reply %h %h, expected %h %h", label, others[2 * served], others[2 * served + 1],
+                         expected_head, expected_data));
+        if (output_cycle.exists(other_cycles[2 * served] - 1) || input_cycle.exists(other_cycles[2 * served] - 2))
+          fail($sformatf("%s: reply head in ring cycle %0d without an idle cycle before it", label, other_cycles[2 * served]));
+        free = other_cycles[2 * served] + 1;
+        while (forward_cycle.exists(free))
+          free++;
+        if (other_cycles[2 * served + 1] != free)
+          fail($sformatf("%s: reply data in ring cycle %0d, expected %0d", label, other_cycles[2 * served + 1], free));
+        if (free > other_cycles[2 * served] + 1)
+          split_replies++;
+        else if (split_expected && served == 0)
+          fail($sformatf("%s: the first reply was not split by a forwarded packet", label));
+        checked_responses++;
+      end
+      served++;
+    end
+    if (others.size() > 2 * served) begin
+      fail($sformatf("%s: %0d words besides the forwarded ones, expected %0d", label, others.size(), 2 * served));
+      foreach (others[i])
+        $display("  ring cycle %0d: %h", other_cycles[i], others[i]);
+    end
+  endfunction
 
   task automatic write_taps(tap_set_t set);
     logic [15:0] field;
@@ -1470,6 +1654,80 @@ module detector_tb;
     check_counters();
   endtask
 
+  // A core reset while words arrive, then words from the first cycle that the bench allows
+  // after it, so that the first launches fall in the first frames after the reset
+  task automatic test_restart();
+    push_full_rate(28 * 2);
+    wait_cycles(40);
+    fork
+      core_reset(64);
+      begin
+        while (rst_n)
+          @(posedge clk);
+        push_full_rate(28 * 6 + 2);
+      end
+    join
+    wait_idle();
+    check_counters();
+  endtask
+
+  // The ring master breaks the one-request rule: packets for other nodes keep arriving while
+  // this node's reply waits, and more requests for this node arrive before its reply has left.
+  task automatic test_ring_rule();
+    set_apr_enable(1'b1);
+    push_full_rate(28 * 3 + 2);
+    ring_model[ADDR_ID] = 16'hBC71;
+    ring_model[ADDR_CONTROL] = 16'h0001;
+    ring_model[ADDR_SCALE] = set_field(shadow_set, ADDR_SCALE);
+    for (int r = 0; r < 6; r++)
+      ring_model[ADDR_TAP_X0 + 8'(r)] = set_field(shadow_set, ADDR_TAP_X0 + 8'(r));
+
+    // a write, then other nodes' packets until well after its reply
+    ring_raw_start();
+    ring_push_packet({2'b10, 6'd0, ADDR_SCALE}, 16'h0006, 1);
+    ring_push_traffic(16);
+    ring_raw_stop();
+    check_raw_ring("write among other packets", 1'b1);
+
+    // a read, a write for this node while the read is pending, then other nodes' packets
+    ring_raw_start();
+    ring_push_packet({2'b01, 6'd0, ADDR_SCALE}, 16'h0000, 1);
+    ring_push_packet({2'b10, 6'd0, ADDR_SCALE}, 16'h0003, 1);
+    ring_push_traffic(16);
+    ring_raw_stop();
+    check_raw_ring("read and a second request", 1'b1);
+
+    // a read, then writes for this node every four cycles, each to the next shadow register so
+    // that every reply names its request; the lead moves them against the reply
+    for (int lead = 1; lead <= 4; lead++) begin
+      ring_raw_start();
+      ring_push_packet({2'b01, 6'd0, ADDR_CONTROL}, 16'h0000, lead);
+      for (int n = 0; n < 12; n++)
+        ring_push_packet({2'b10, 6'd0, n % 7 == 0 ? ADDR_SCALE : ADDR_TAP_X0 + 8'(n % 7 - 1)}, 16'(random_word()), 2);
+      ring_raw_stop();
+      check_raw_ring($sformatf("writes every four cycles, lead %0d", lead), 1'b0);
+    end
+    if (drops_at_edge == 0 || serves_at_edge == 0 || split_replies == 0)
+      fail($sformatf("ring cases dropped %0d requests and served %0d at the edge, split %0d replies",
+                     drops_at_edge, serves_at_edge, split_replies));
+
+    // registers after: every write that was served, none that was dropped
+    shadow_set.scale = ring_model[ADDR_SCALE][3:0];
+    shadow_set.x0 = ring_model[ADDR_TAP_X0][7:0];
+    shadow_set.xi = ring_model[ADDR_TAP_X0 + 8'd1][7:0];
+    shadow_set.xq = ring_model[ADDR_TAP_X0 + 8'd2][7:0];
+    shadow_set.y0 = ring_model[ADDR_TAP_X0 + 8'd3][7:0];
+    shadow_set.yi = ring_model[ADDR_TAP_X0 + 8'd4][7:0];
+    shadow_set.yq = ring_model[ADDR_TAP_X0 + 8'd5][7:0];
+    check_taps(shadow_set);
+    ring_read(ADDR_CONTROL, 16'h0001);
+    ring_read(ADDR_ID, 16'hBC71);
+    $display("detector_tb: ring cases dropped %0d and served %0d requests at the edge, split %0d replies",
+             drops_at_edge, serves_at_edge, split_replies);
+    wait_idle();
+    check_counters();
+  endtask
+
   // EXTRINSIC CYCLES FOR THE THROUGHPUT FIGURE
   always @(negedge clk)
     if (ext_valid && rst_n)
@@ -1510,6 +1768,8 @@ module detector_tb;
       "reset":     test_reset();
       "taps":      test_taps();
       "over_rate": test_over_rate();
+      "restart":   test_restart();
+      "ring_rule": test_ring_rule();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
