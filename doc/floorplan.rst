@@ -178,8 +178,12 @@ arrival at SS equals the arrival of the partitions' registers, taken as the arri
 at the partition's clock pin plus the insertion delay of its slow view at the pin's
 slew (about 263 ps for an engine and 287 ps for the feeder). The arrivals are read on
 a global route, since placement estimates price the trunk's wires on the lower
-layers. The spine banks of engines 1 to 3 are clocked 30, 55 and 80 ps later, which
-moves slack from the short hop into the engine to the long hop from the feeder. With
+layers. The spine banks of engines 1 to 3 are clocked 55, 80 and 105 ps later, which
+moves slack from the short hop into the engine to the long hop from the feeder. The
+hops out of banks 1 to 3 kept 99 to 121 ps of setup at SS with 30, 55 and 80 ps, while
+the hop from the feeder to bank 3 left routing at -5.8 ps (flow extraction) on the
+layout with 9.99 um channels, so the offsets were raised by 25 ps each (see the run
+record of the channel fix). With
 15, 35 and 55 ps, flat timing on the layout built after the fences were dropped gave
 the feeder-to-bank hops -0.7, -6.0 and -15.1 ps at SS, while the hops from each bank
 into its engine kept 108 to 171 ps and hold at FF kept more than 69 ps on both hops.
