@@ -11,24 +11,25 @@ partitions.
 
 ![detector after routing](runs/images/detector_routed.png)
 
-**Status: every level signed off.** Every level is routed to GDS, and each
-passes a whole sign-off run: the engine and the feeder (SIGNOFF PASS, on the
-partition layouts of f7e0bdb) and the top (SIGNOFF PASS detector, 29 checks
-passed, on the layout built at commit cdb57cd). The top's earlier whole run, on
-the layout of 861ac55, had missed setup by 8.1 ps on one spine hop; the flow now
-takes the top's routed database through a clock-delay ECO stage before fill
-(`flow/eco.tcl`), which clocks the banks of engines 2 and 3 one BUFx2 later and
-gives the cells of the paths still under 25 ps their SLVT twins. RTL is frozen
-(see below). `make signoff` has not been run end to end, and the ECO revision
-has not started.
+**Status: the partitions are signed off; the top's current layout is not yet.**
+The engine and the feeder pass their whole sign-off runs (SIGNOFF PASS, on the
+partition layouts of f7e0bdb, which every later commit rebuilds byte for byte).
+The top passed its whole run on the layout built at cdb57cd, but that layout had
+channels of 10.038 um between the partitions, over the 10 um limit, which the
+target check had let through by one site's width. From 5e41f30 the partitions
+stand 9.990 um apart and from d18fba5 the spine banks of engines 1 to 3 are
+clocked 55, 80 and 105 ps late, so the top's layout changed
+([record](runs/top_channel_offsets.rst)). Its whole run is part of the
+end-to-end `make signoff` from a clean checkout of 48a547c, which had not ended
+when this file was written. The ECO revision has its plan
+([ECO plan](doc/eco.rst)) and no routed database yet.
 
-Figures name their run. Flow, flat-timing and target figures of the top come from
-the layout built at commit cdb57cd (partitions at 4 threads, top at 8; the
-partitions' layouts are the same as at f7e0bdb, and the top's routed database
-before the ECO is byte for byte that of 861ac55). The engine's and the feeder's
-whole runs were made on those partition layouts. The flat-timing figures that
-earlier versions of this file gave for the layout of 73b4469 were read with a
-stale SPEF of the top and are void
+Figures name their run. The top's whole-run figures below are those of the
+layout of cdb57cd and stand for that layout only. The top's flow figures of the
+current layout come from `make timing-detector` (OpenRCX extraction as at
+sign-off, one session a mode and corner) on the build of d18fba5. The flat-timing
+figures that earlier versions of this file gave for the layout of 73b4469 were
+read with a stale SPEF of the top and are void
 ([top sign-off record](runs/top_signoff_second.rst)).
 
 ## Targets and results
@@ -40,7 +41,7 @@ stale SPEF of the top and are void
 | latency, sample to extrinsic | at most 900 cycles | 834 (worst, on the launch timeout) | bench run `workload` |
 | utilization of the partitions | 66% | feeder 65.99%, engine 65.96% (routed) | [routing](runs/routing_first.rst) |
 | SLVT share per level | at most 35% | routed: feeder 20.1%, engine 19.3%, top 22.9% (`make targets`, layout of cdb57cd) | [top](runs/top_eco_clock.rst) |
-| channels between partitions | at most 10 um | 10 um, 4 channels (`make targets` on the routed top) | [floorplan](doc/floorplan.rst) |
+| channels between partitions | at most 10 um | 9.990 um, 4 channels, from 5e41f30 (10.038 um on every earlier layout, passed by a check that allowed a site's width) | [record](runs/top_channel_offsets.rst) |
 | outlines | block 1.6:1, feeder 1:2, engine 1:1.5 | 712.4 x 446.9 um (1.59:1), 141.6 x 281.1 um (1:1.98), 129.1 x 192.5 um (1:1.49) | [floorplan](doc/floorplan.rst) |
 | size | about 320,000 instances | 296,866 synthesized cells (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 25,962 | [runs](runs/index.rst) |
 | clock skew and clock-pin slew | sign-off limits | engine and feeder pass; top: clocks pass, 16 of 16 items, in its whole run on the layout of cdb57cd (and of 861ac55); insertion across levels passes `make targets` | [top](runs/top_eco_clock.rst) |
