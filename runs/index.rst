@@ -240,3 +240,33 @@ partitions).
      - 5 / 2
      - 0
      - SIGNOFF PASS detector, 29 passed
+   * - `top_clock_estimate <top_clock_estimate.rst>`__ (layout of cdb57cd)
+     - detector
+     - clock tree against routed clock
+     - 25,911 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bank offsets kept within 8 ps after routing; absolute 16 to 24 ps pessimistic (46 ps on the north risers)
+   * - `flow_timing_alignment <flow_timing_alignment.rst>`__ (layouts of cdb57cd)
+     - all
+     - timing as sign-off times it
+     - n/a
+     - top +14.88 (sign-off +14.77)
+     - 0
+     - +5.71 (sign-off +5.39, FF)
+     - n/a
+     - n/a
+     - SPEF equal to sign-off's; spine hops and inputs within 0.6 ps, outputs 17 to 57 ps pessimistic
+   * - `top_channel_offsets <top_channel_offsets.rst>`__ (channels 9.99 um, offsets 55/80/105, d18fba5)
+     - detector
+     - routed, GDS (flow), timing as at sign-off
+     - 26,630 placed
+     - +23.56
+     - 0
+     - +7.20 (FF)
+     - n/a
+     - 0
+     - variants with offsets 30/55/80 (+3.40) and a rounded cell count (+11.35) dropped
