@@ -50,3 +50,18 @@ top to the same final DEF as the signed-off layout (same SHA-256). Lines from it
       in_hold -19.073364 ps under the margin
     flat timing self-test: the planted hop failure, the missing SPEF and the SPEF of
       another netlist were caught
+
+The run of 727c229 (timing stage in the slack check, two more bench runs, the channel
+fix and new bank offsets) exited 0 in 3,316 s (55 minutes). It shared the machine
+with the end-to-end ``make signoff`` (partition builds and whole runs, the top's
+build) and an ECO trial, so its time is not that of a quiet machine. Its parts, from
+the log: sign-off's function checks of the three levels side by side (mutants 479,
+715 and 825 s, bench 156 to 211 s), then the flows with their early checks and the
+timing stage, then equivalence and scan flush of every level, then the flat-timing
+self-test. Lines from it::
+
+    PASS  mutants      2 of 2 items passed, 825 s
+    trim self-test: the trim's check caught the oversized edit: clock trim: bank1:
+      in_hold 0.669586 ps under the margin
+    flat timing self-test: the planted hop failure, the missing SPEF and the SPEF of
+      another netlist were caught

@@ -270,3 +270,13 @@ partitions).
      - n/a
      - 0
      - variants with offsets 30/55/80 (+3.40) and a rounded cell count (+11.35) dropped
+   * - `signoff_end_to_end <signoff_end_to_end.rst>`__ (clean checkout of 48a547c)
+     - all
+     - make signoff: builds, whole runs, flat timing, targets
+     - 26,625 placed (top)
+     - +23.6 (flat +17.06)
+     - 0
+     - +7.2 (flat +7.20, FF)
+     - n/a
+     - 0
+     - SIGNOFF PASS engine, feeder, detector; 3.13 h, 40.1 GiB

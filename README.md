@@ -11,72 +11,70 @@ partitions.
 
 ![detector after routing](runs/images/detector_routed.png)
 
-**Status: the partitions are signed off; the top's current layout is not yet.**
-The engine and the feeder pass their whole sign-off runs (SIGNOFF PASS, on the
-partition layouts of f7e0bdb, which every later commit rebuilds byte for byte).
-The top passed its whole run on the layout built at cdb57cd, but that layout had
-channels of 10.038 um between the partitions, over the 10 um limit, which the
-target check had let through by one site's width. From 5e41f30 the partitions
-stand 9.990 um apart and from d18fba5 the spine banks of engines 1 to 3 are
-clocked 55, 80 and 105 ps late, so the top's layout changed
-([record](runs/top_channel_offsets.rst)). Its whole run is part of the
-end-to-end `make signoff` from a clean checkout of 48a547c, which had not ended
-when this file was written. The ECO revision has its plan
-([ECO plan](doc/eco.rst)) and no routed database yet.
+**Status: every level signed off, base revision.** One `make signoff` from a
+clean checkout of 48a547c rebuilt every level to GDS and gave SIGNOFF PASS at each
+(engine 27 checks, feeder 27, detector 28), and flat timing, the target checks and
+their self-test passed ([record](runs/signoff_end_to_end.rst)). It took 3.13 h, and
+its process tree peaked at 40.1 GiB. The partitions' layouts are those of f7e0bdb.
+The top's layout changed at 5e41f30 and d18fba5: channels of 9.990 um (every earlier
+layout had 10.038 um, over the limit, passed by a check that allowed a site's width)
+and spine banks of engines 1 to 3 clocked 55, 80 and 105 ps late
+([record](runs/top_channel_offsets.rst)). The FEC ECO revision has its plan, its
+review and a scripted stage, but no whole sign-off run yet ([ECO plan](doc/eco.rst)).
 
-Figures name their run. The top's whole-run figures below are those of the
-layout of cdb57cd and stand for that layout only. The top's flow figures of the
-current layout come from `make timing-detector` (OpenRCX extraction as at
-sign-off, one session a mode and corner) on the build of d18fba5. The flat-timing
-figures that earlier versions of this file gave for the layout of 73b4469 were
-read with a stale SPEF of the top and are void
-([top sign-off record](runs/top_signoff_second.rst)).
+Figures name their run. Whole-run, flat-timing and target figures come from the
+end-to-end run of 48a547c. Commits after it change docs, records and the ECO
+revision's own files, and no input of the base's stages. Figures that rest on the
+SRAMs' single-corner timing views (the partitions' timing, and through their views the
+top's) or on the macro power of the requirements (power and IR drop) are estimates.
 
 ## Targets and results
 
 | target | required | measured | where |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | engine +23.7 ps setup, +12.3 ps hold, feeder +17.3 / +11.6 ps, top +14.8 / +5.4 ps (whole sign-off runs; the top's on the layout of cdb57cd, where the run on 861ac55 had read -8.1 ps); top flow +12.81 / +2.28 ps; flat timing (sign-off SPEFs of every level) +11.33 ps setup at SS, +8.76 ps hold at FF, spine hops feeder to bank +18.7 ps or more, bank to engine +76.1 ps or more (SS), hold on both hops +84.3 ps or more (FF) | [engine](runs/engine_signoff_pass.rst), [feeder](runs/feeder_signoff_pass.rst), [top](runs/top_eco_clock.rst) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | whole runs: engine +23.7 ps setup, +12.3 ps hold, feeder +17.3 / +11.6 ps, top +23.6 / +7.2 ps (estimates, SRAM views); flat timing (sign-off SPEFs of every level) +17.06 ps setup at SS, +7.20 ps hold at FF, spine hops feeder to bank +32.7 ps or more, bank to engine +86.8 ps or more (SS), hold on both hops +82.1 ps or more (FF) | [end to end](runs/signoff_end_to_end.rst) |
 | throughput | 7 symbols per cycle | 7.000 | bench run `workload` |
 | latency, sample to extrinsic | at most 900 cycles | 834 (worst, on the launch timeout) | bench run `workload` |
 | utilization of the partitions | 66% | feeder 65.99%, engine 65.96% (routed) | [routing](runs/routing_first.rst) |
-| SLVT share per level | at most 35% | routed: feeder 20.1%, engine 19.3%, top 22.9% (`make targets`, layout of cdb57cd) | [top](runs/top_eco_clock.rst) |
+| SLVT share per level | at most 35% | routed: feeder 20.1%, engine 19.3%, top 26.3% (`make targets`, end-to-end run) | [end to end](runs/signoff_end_to_end.rst) |
 | channels between partitions | at most 10 um | 9.990 um, 4 channels, from 5e41f30 (10.038 um on every earlier layout, passed by a check that allowed a site's width) | [record](runs/top_channel_offsets.rst) |
 | outlines | block 1.6:1, feeder 1:2, engine 1:1.5 | 712.4 x 446.9 um (1.59:1), 141.6 x 281.1 um (1:1.98), 129.1 x 192.5 um (1:1.49) | [floorplan](doc/floorplan.rst) |
-| size | about 320,000 instances | 296,866 synthesized cells (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 25,962 | [runs](runs/index.rst) |
-| clock skew and clock-pin slew | sign-off limits | engine and feeder pass; top: clocks pass, 16 of 16 items, in its whole run on the layout of cdb57cd (and of 861ac55); insertion across levels passes `make targets` | [top](runs/top_eco_clock.rst) |
-| router DRC, sign-off DRC and LVS | clean | engine and feeder pass (DRC on the deck's sample windows); top, layout of cdb57cd: DRC (648 of 3,240 windows), LVS (metal traced to the cells' pins; the kit has no LVS deck) and routing pass, 0 router markers | [top](runs/top_eco_clock.rst) |
-| static IR drop | at most 3% per rail (1.5% per level) | fed at the top's M7 crossings: engine 1.05%, feeder 0.59%; the top passes its limit in its whole run on the layout of cdb57cd | [engine](runs/engine_signoff_pass.rst), [top](runs/top_eco_clock.rst) |
+| size | about 320,000 instances | 296,866 synthesized cells (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 26,625 | [runs](runs/index.rst) |
+| clock skew and clock-pin slew | sign-off limits | every level passes (top: 16 of 16 items); insertion across levels passes `make targets` | [end to end](runs/signoff_end_to_end.rst) |
+| router DRC, sign-off DRC and LVS | clean | every level passes; DRC on the deck's sample windows (top 648 of 3,240), LVS traces metal to the cells' pins (the kit has no LVS deck); 0 router markers | [end to end](runs/signoff_end_to_end.rst) |
+| static IR drop | at most 3% per rail (1.5% per level) | estimates (macro power of the requirements): top VDD 1.36%, VSS 1.43%; engine 1.02% / 1.04% and feeder 0.57% / 0.59%, fed at the top's M7 crossings; top plus partition per rail: VDD 2.38% (engine) and 1.93% (feeder), VSS 2.47% and 2.02% | [end to end](runs/signoff_end_to_end.rst) |
 | equivalence of the last netlist with the RTL | proved | proved for the routed netlist of every level | `make verify-LEVEL`, sign-off `equiv` |
 | scan | full scan, chains flushed | two chains per partition and two at the top; every chain flushed | `make verify-LEVEL` |
 | coverage | 90% of lines and branches | passes at every level (sign-off `coverage`, in CI) | `make ci` |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table, the bit-exact
-model, the RTL of every level (frozen), the self-checking testbench (seven runs with the
-throughput and latency goals met), coverage and mutants at every level, the
-four-state reset check, gate-level simulation from random starts, synthesis,
-floorplan, power grid, scan, placement, clock trees, routing and GDS of every
-level, the top's designed clock trunk balanced to the partitions' insertion
-delay, the top's clock-delay ECO stage with its self-test, equivalence and scan
-flush of every routed netlist, the partitions' IR runs fed at the top's M7
-crossings, flat timing across the hierarchy and the target checks on the current
-layouts, and the whole sign-off runs of every level (SIGNOFF PASS each).
+Closed: the specification and interface (with the ring's outcome when a master
+breaks the one-request rule), the review table, the bit-exact model, the RTL of every
+level (frozen), the self-checking testbench (nine runs), coverage and mutants at
+every level, the four-state reset check, gate-level simulation, synthesis,
+floorplan, power grid, scan, placement, clock trees, routing and GDS of every level,
+the top's clock trunk with its bank offsets and the post-route clock trim with its
+self-test, equivalence and scan flush of every routed netlist, the partitions' IR
+runs fed at the top's M7 crossings, timing as sign-off times it in the flow
+(`make timing-LEVEL`), hand-off views of every level (`make handoff`), and one
+end-to-end `make signoff` with SIGNOFF PASS at every level.
 
-Open: `make signoff` has not been run end to end (each of its parts has: the
-builds, the three whole runs, flat timing and the targets). The ECO revision has
-not started. The feeder is about twice the planned 40,000 instances. The flow's
-extraction reads the long spine hops up to 16 ps faster than sign-off's, which is
-not explained (the kit's via resistances made no difference); the ECO stage keeps
-25 ps of margin for it. The clock-tree stage's trunk reading puts the far banks
-about 95 ps later than the routed layout does, so the planned bank offsets mostly
-vanish after routing, and the ECO restores part of them. Port budgets count from the
-register nearest the clock's mean arrival, which the flow and sign-off pick
-differently (at SS a north-corridor register in the flow, a bank-0 register in
-sign-off), so port paths read up to 13 ps apart between them. Hold on the a-priori
-inputs is the top's tightest figure (+5.4 ps at FF in sign-off, +2.3 ps in the
-flow).
+Open:
+- The FEC ECO revision: plan, review and stage written; its whole sign-off, flat
+  timing, hand-off views and place in `make signoff` and CI are not done.
+- Release 1.0 has not been cut.
+- The flow's timer reads output ports 17 to 57 ps worse than sign-off, whose timer
+  takes the other reference edge on outputs ([record](runs/flow_timing_alignment.rst)).
+- The clock-tree stage's absolute arrivals are 16 to 24 ps pessimistic (46 ps on the
+  north risers); offsets hold within 8 ps ([record](runs/top_clock_estimate.rst)).
+- The clock trim's VT swap now takes over a thousand cells, since its 25 ps margin
+  dates from the flow's own extraction.
+- Hold on the a-priori inputs stays the top's thinnest hold (+7.2 ps at FF).
+- The feeder is about twice the planned 40,000 instances.
+- Nine mutant survivors cannot be seen at any output, and one only through an RTL
+  assertion ([record](runs/mutants_second.rst)).
+- CI took 55 minutes on a machine shared with the end-to-end run (42 before).
 
 ## RTL freeze
 
@@ -96,13 +94,14 @@ function checks (design, bench, coverage, mutants), the four-state reset
 check, every level through routing and GDS with the floorplan check, sign-off's
 early checks and a check that every negative slack stands in
 `signoff/pending`, a check that the committed IR feed points match the built
-layouts, the self-test of the top's clock-delay ECO, the equivalence and scan
+layouts, the self-test of the top's post-route clock trim, the equivalence and scan
 flush of every routed netlist, and the flat-timing self-test. Each of the project's own checks has a self-test that
 must fail on a planted fault.
 
-`make` builds the hand-off views (GDS, netlist, SPEF and DEF of every level in
-`build/LEVEL/route/`, the partitions' LEF and timing views in
-`build/LEVEL/views/`; the constraints are in `constraints/`). `make signoff`
+`make` builds the hand-off views: GDS, netlist, SPEF and DEF of every level in
+`build/LEVEL/route/`, and `make handoff` collects in `build/LEVEL/handoff/` the
+top's LEF and SS/TT/FF timing views, the partitions' views, the SDC of each mode and
+a manifest of SHA-256 sums, with a check of the LEF pins and the views. `make signoff`
 builds every level and runs a whole sign-off of each, flat timing across the
 hierarchy and the target checks. Other targets are listed at the top of the
 `Makefile`; stages rerun only when the content of their inputs changes.
