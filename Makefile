@@ -26,6 +26,11 @@
 #   make                  hand-off views of every level (GDS, LEF, Liberty, netlist, SPEF)
 #   make signoff          every level to GDS, a whole sign-off run of each, flat timing and the
 #                         target checks; fails if any of them fails
+#   make eco              FEC revision of the routed top (flow/eco.tcl), checked against the base:
+#                         build/detector_eco/route/final.gds
+#   make eco-selftest     the revision's stage and budget check must fail on each planted fault
+#   make timing-detector_eco   the revision timed as sign-off times it, port paths in OpenSTA
+#   make equiv-detector_eco, flush-detector_eco   equivalence and scan flush of the revision
 #   make clean-LEVEL
 #
 # Each stage keeps a sum of its inputs beside its results and runs again only when that
@@ -419,6 +424,170 @@ $(BUILD)/$(1)/timing/timing.rpt: $(BUILD)/$(1)/timing/inputs.sum
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call timing_rules,$(level))))
+
+# ECO REVISION (FEC FLOORPLAN)
+# The FEC revision is made on the base's routed and filled top (build/detector/route/) into
+# build/detector_eco/. Its constraints are the base's with eco/detector_func.sdc.patch applied
+# to a copy, which scripts/check_eco_budgets.py holds to 405 ps on every FEC-side port and to
+# the base's delays elsewhere, and its settings are eco/settings.json. No stage of the base
+# reads a file of the revision. The stage runs in these sessions:
+#   measure/before_CORNER  the base timed from sign-off's extraction, one corner a session
+#   route/                 flow/eco.tcl: pins, runs, hold buffers, placement, routing and fill
+#   measure/after_CORNER   the revision timed the same way, failing where a clock arrival or
+#                          the port budgets' reference moved, or where an input that lost a
+#                          hold buffer is under its hold margin
+#   route/final.gds        the GDS merge
+ECO_DIR      := $(BUILD)/detector_eco
+ECO_BASE     := $(BUILD)/detector/route
+ECO_SDC      := $(ECO_DIR)/constraints/detector_func.sdc
+ECO_SETTINGS := eco/settings.json
+ECO_PORTS    := apr_* ext_*
+ECO_CORNERS  := slow fast
+ECO_SELFTEST := $(BUILD)/eco_selftest
+
+# The revision as a level of its own for equivalence and scan flush (tools/equiv.mk).
+detector_eco_TOP    := $(detector_TOP)
+detector_eco_RTL    := $(detector_RTL)
+detector_eco_BOXES  := $(detector_BOXES)
+detector_eco_BLOCKS := $(detector_BLOCKS)
+
+# Port timing of the revision in OpenSTA, which reads outputs as sign-off does: setup at SS
+# must keep the lower end of the 10 to 15 ps aim, and hold at FF must not fail.
+ECO_SETUP_FLOOR := 10
+ECO_HOLD_FLOOR  := 0
+
+.PHONY: eco eco-selftest timing-detector_eco
+eco: $(ECO_DIR)/route/final.gds
+
+eco_block_libs = $(foreach block,$(detector_BLOCKS),$(BUILD)/$(block)/views/$(block)_$(1).lib)
+
+# $(1): routed database, $(2): SPEF, $(3): corner, $(4): tag, $(5): further settings
+eco_measure = $(detector_FLOW) ECO_STEP=measure ECO_SETTINGS=$(ECO_SETTINGS) WORK_DIR=$(ECO_DIR)/measure \
+  ROUTED_DB=$(1) SPEF=$(2) SDC=$(ECO_SDC) CORNER=$(3) CORNER_LIBS="$($(3)_LIBS)" BLOCK_LIBS="$(call eco_block_libs,$(3))" \
+  MEASURE_TAG=$(4) $(5) $(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/measure/$(4).log 2>&1 \
+  || { rm -f $(ECO_DIR)/measure/$(4).rpt; tail -5 $(ECO_DIR)/measure/$(4).log; exit 1; }
+
+# $(1): DEF, $(2): SPEF
+eco_extract = $(detector_FLOW) DEF=$(1) SPEF=$(2) openroad -no_splash -no_init -threads $(THREADS) -exit flow/extract.tcl \
+  > $(2:.spef=.log) 2>&1 || { tail -20 $(2:.spef=.log); exit 1; }
+
+# CONSTRAINTS
+$(ECO_SDC): constraints/detector_func.sdc eco/detector_func.sdc.patch scripts/check_eco_budgets.py $(ECO_BASE)/final.def
+	@mkdir -p $(@D)
+	@patch --silent -o - constraints/detector_func.sdc eco/detector_func.sdc.patch > $@.new
+	@$(PYTHON) scripts/check_eco_budgets.py --sdc $@.new --base constraints/detector_func.sdc --netlist $(ECO_BASE)/final.v \
+	  --ports $(ECO_PORTS) --max 405 --min 0 || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# BASE AS SIGN-OFF TIMES IT
+$(ECO_DIR)/measure/inputs.sum: $(ECO_BASE)/final.def $(ECO_SDC) FORCE
+	$(call stamp,$(ECO_BASE)/final.def $(ECO_BASE)/final.odb $(ECO_SDC) $(ECO_SETTINGS) flow/setup.tcl flow/extract.tcl flow/eco.tcl \
+	  $(foreach corner,$(ECO_CORNERS),$(call eco_block_libs,$(corner))),$(ECO_CORNERS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS))
+
+$(ECO_DIR)/measure/before_fast.rpt: $(ECO_DIR)/measure/inputs.sum
+	@echo "FEC revision: the base timed as at sign-off"
+	@$(call eco_extract,$(ECO_BASE)/final.def,$(ECO_DIR)/measure/base_rc.spef)
+	@$(foreach corner,$(ECO_CORNERS),$(call eco_measure,$(ECO_BASE)/final.odb,$(ECO_DIR)/measure/base_rc.spef,$(corner),before_$(corner));)
+	@cat $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/measure/before_$(corner).rpt)
+
+# EDIT
+$(ECO_DIR)/route/inputs.sum: $(ECO_DIR)/measure/before_fast.rpt $(foreach block,$(detector_BLOCKS),views-$(block)) FORCE
+	$(call stamp,$(ECO_BASE)/final.odb $(ECO_SDC) $(ECO_SETTINGS) flow/settings/detector.json flow/setup.tcl flow/corners.tcl flow/eco.tcl \
+	  $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/measure/before_$(corner)_ports.tsv) \
+	  $(foreach block,$(detector_BLOCKS),$(BUILD)/$(block)/views/$(block).lef $(BUILD)/$(block)/views/$(block)_slow.lib $(BUILD)/$(block)/views/$(block)_fast.lib),)
+
+# $(1): settings, $(2): folder
+eco_edit = $(detector_FLOW) SDC=$(ECO_SDC) ECO_STEP=edit ECO_SETTINGS=$(1) WORK_DIR=$(2) ROUTED_DB=$(ECO_BASE)/final.odb \
+  MEASURE_SLOW=$(ECO_DIR)/measure/before_slow_ports.tsv MEASURE_FAST=$(ECO_DIR)/measure/before_fast_ports.tsv \
+  $(PNR_RUN) flow/eco.tcl > $(2)/eco.log 2>&1
+
+$(ECO_DIR)/route/final.def: $(ECO_DIR)/route/inputs.sum
+	@echo "FEC revision of the top"
+	@rm -f $@
+	@$(call eco_edit,$(ECO_SETTINGS),$(@D)) || { tail -5 $(@D)/eco.log; exit 1; }
+	@sed -n '/^pins:/p;/^hold buffers:/p;/^cells:/p;/^clock network: cells/p;/^fill:/p' $(@D)/eco.rpt
+
+# CHECKS AGAINST THE BASE
+$(ECO_DIR)/timing/signoff_rc.spef: $(ECO_DIR)/route/final.def
+	@mkdir -p $(@D)
+	@$(call eco_extract,$<,$@)
+
+$(ECO_DIR)/measure/after_fast.rpt: $(ECO_DIR)/timing/signoff_rc.spef
+	@echo "FEC revision: clock and hold against the base"
+	@$(foreach corner,$(ECO_CORNERS),$(call eco_measure,$(ECO_DIR)/route/final.odb,$<,$(corner),after_$(corner),\
+	  BEFORE=$(ECO_DIR)/measure/before_$(corner) REMOVED=$(ECO_DIR)/route/removed.tsv);)
+	@grep -h "largest clock arrival\|reference of clk" $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/measure/after_$(corner).rpt)
+
+# GDS
+$(ECO_DIR)/route/gds.sum: $(ECO_DIR)/route/final.def $(ECO_DIR)/measure/after_fast.rpt $(foreach block,$(detector_BLOCKS),gds-$(block)) FORCE
+	$(call stamp,$< flow/gds.py $(CELL_GDS) $(foreach block,$(detector_BLOCKS),$(BUILD)/$(block)/route/final.gds),$(GDS_EMPTY))
+
+$(ECO_DIR)/route/final.gds: $(ECO_DIR)/route/gds.sum
+	@echo "GDS of the FEC revision"
+	@$(PYTHON) flow/gds.py --def $(ECO_DIR)/route/final.def --top $(detector_TOP) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(foreach block,$(detector_BLOCKS),$(BUILD)/$(block)/views/$(block).lef) \
+	  --gds $(CELL_GDS) $(foreach block,$(detector_BLOCKS),$(BUILD)/$(block)/route/final.gds) \
+	  --allow-empty '$(GDS_EMPTY)' --out $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+# TIMING OF THE REVISION
+# As timing-LEVEL: the SPEF from OpenRCX and one layout-tool session a mode and corner, with
+# the revision's SDC in func. Port paths are judged in OpenSTA sessions (scripts/port_timing.tcl),
+# since the layout tool reads outputs 17 to 57 ps worse than sign-off.
+eco_timing_sdc_func  := $(ECO_SDC)
+eco_timing_sdc_shift := constraints/detector_shift.sdc
+
+# $(1): mode, $(2): corner
+eco_timing_session = $(detector_FLOW) WORK_DIR=$(ECO_DIR)/timing ROUTED_DB=$(ECO_DIR)/route/final.odb \
+  SPEF=$(ECO_DIR)/timing/signoff_rc.spef MODE=$(1) SDC=$(eco_timing_sdc_$(1)) CORNER=$(2) CORNER_LIBS="$($(2)_LIBS)" \
+  BLOCK_LIBS="$(call eco_block_libs,$(2))" \
+  $(PNR_RUN) flow/timing.tcl > $(ECO_DIR)/timing/$(1)_$(2).log 2>&1 || { tail -20 $(ECO_DIR)/timing/$(1)_$(2).log; exit 1; }
+
+# $(1): corner, $(2): floors
+eco_port_session = $(detector_FLOW) DEF=$(ECO_DIR)/route/final.def SPEF=$(ECO_DIR)/timing/signoff_rc.spef SDC=$(ECO_SDC) \
+  CORNER=$(1) CORNER_LIBS="$($(1)_LIBS)" BLOCK_LIBS="$(call eco_block_libs,$(1))" PORTS="$(ECO_PORTS)" \
+  OUT=$(ECO_DIR)/timing/ports_$(1).tsv $(2) openroad -no_splash -no_init -threads $(THREADS) -exit scripts/port_timing.tcl \
+  > $(ECO_DIR)/timing/ports_$(1).log 2>&1 || { tail -5 $(ECO_DIR)/timing/ports_$(1).log; exit 1; }
+
+timing-detector_eco: $(ECO_DIR)/timing/timing.rpt
+
+$(ECO_DIR)/timing/timing.rpt: $(ECO_DIR)/timing/signoff_rc.spef $(ECO_SDC) flow/timing.tcl scripts/port_timing.tcl
+	@echo "timing of the FEC revision as at sign-off"
+	@rm -f $@
+	@$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(call eco_timing_session,$(mode),$(corner));))
+	@$(call eco_port_session,slow,SETUP_FLOOR=$(ECO_SETUP_FLOOR))
+	@$(call eco_port_session,fast,HOLD_FLOOR=$(ECO_HOLD_FLOOR))
+	@cat $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(ECO_DIR)/timing/$(mode)_$(corner).rpt)) > $@.new
+	@mv $@.new $@
+	@grep -E '^(mode|worst slack)' $@ | paste - - - | awk '{printf "%-6s %-8s setup %9s ps, hold %9s ps\n", $$2, $$4, $$8, $$12}'
+	@cat $(ECO_DIR)/timing/ports_slow.tsv.rpt $(ECO_DIR)/timing/ports_fast.tsv.rpt
+
+# SELF-TEST
+# Each planted fault must stop the stage with its own message: a clock cell among the cells to
+# move, a clock cell changed after routing, a count over the limit, a pin of a port that stays
+# moved by one track, and an SDC that leaves the extrinsic outputs at 330 ps.
+# $(1): case, $(2): message the stage must print
+define eco_selftest_case
+	@mkdir -p $(ECO_SELFTEST)/$(1)
+	@$(PYTHON) tests/cases/eco/overlay.py $(ECO_SETTINGS) tests/cases/eco/$(1).json > $(ECO_SELFTEST)/$(1)/settings.json
+	@if $(call eco_edit,$(ECO_SELFTEST)/$(1)/settings.json,$(ECO_SELFTEST)/$(1)); then \
+	  echo "eco self-test $(1): the stage passed"; exit 1; fi
+	@grep -q "^eco: $(2)" $(ECO_SELFTEST)/$(1)/eco.log || \
+	  { echo "eco self-test $(1): the stage failed, but not on its check"; tail -5 $(ECO_SELFTEST)/$(1)/eco.log; exit 1; }
+	@echo "eco self-test $(1): $$(grep -m1 '^eco: ' $(ECO_SELFTEST)/$(1)/eco.log | cut -c1-200)"
+endef
+
+eco-selftest: $(ECO_DIR)/route/inputs.sum
+	$(call eco_selftest_case,clock_move,clock cell or net .* named among the cells to move)
+	$(call eco_selftest_case,clock_after_route,clock network changed: clock cell .* changed)
+	$(call eco_selftest_case,count,[0-9]* cells added and moved planned)
+	$(call eco_selftest_case,pin_move,pin of apr_valid changed)
+	@mkdir -p $(ECO_SELFTEST)/ext_330
+	@cp $(ECO_SDC) $(ECO_SELFTEST)/ext_330/detector_func.sdc
+	@patch --silent $(ECO_SELFTEST)/ext_330/detector_func.sdc tests/cases/eco/ext_330.patch
+	@if $(PYTHON) scripts/check_eco_budgets.py --sdc $(ECO_SELFTEST)/ext_330/detector_func.sdc --base constraints/detector_func.sdc \
+	  --netlist $(ECO_BASE)/final.v --ports $(ECO_PORTS) --max 405 --min 0 > $(ECO_SELFTEST)/ext_330/check.log; then \
+	  echo "eco self-test ext_330: the budget check passed"; exit 1; fi
+	@echo "eco self-test ext_330: $$(tail -1 $(ECO_SELFTEST)/ext_330/check.log), $$(sed -n 2p $(ECO_SELFTEST)/ext_330/check.log | sed 's/^ *//')"
 
 # IR FEED POINTS
 # The partitions' IR runs are fed at the top's M7 crossings, listed in committed files that

@@ -106,3 +106,66 @@ eased to close a finding.
      - An asynchronous reset assertion reaches the D side of running flops and the clock-gate enables in their setup window, so outputs to running neighbours can glitch.
      - Both edges of each reset are synchronized in its own domain.
      - Reset crossings in sign-off; bench run ``reset``.
+
+FEC revision ECO
+----------------
+
+The plan of the FEC revision (the note "FEC revision ECO") was reviewed in the
+same way before its scripts were written. Rows E1 to E9 are its findings. E1 was
+graded high, E2 to E6 medium and E7 to E9 low. Figures in the last column come
+from the ECO run on the routed top of cdb57cd that the note describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - The plan fails the stage on any change of a clock wire, but the router also moves neighbouring wires and clock trunks, whatever their wire type. The runs start beside three leaf buffers of the east group, so an ordinary round would fail its own check.
+     - The clock is judged by its cells and sinks, compared exactly, and by the arrival at every register at SS and FF from sign-off's extraction, within 0.5 ps, with the reference register's latency. Wires are reported. Clock cells and nets are dont_touch while the router works.
+     - ECO run: 0 of 324 clock wires moved, largest arrival shift 0.280 ps (SS) and 0.150 ps (FF). ``make eco-selftest``, case ``clock_after_route``.
+   * - E2
+     - moderate
+     - The only planted fault names a clock leaf buffer among the cells to move, which stops at the plan's guard, so a broken comparison after routing would go unseen.
+     - One planted fault for each check, each with its own message: a clock cell among the cells to move, the same cell's master changed after routing, a count over the limit and a pin of a port that stays moved by one track.
+     - ``make eco-selftest``: every case stopped the stage with its own message.
+   * - E3
+     - moderate
+     - The output budget came from the layout tool, which captures an output at the reference's early arrival with credit for the shared clock path. Sign-off reads every output 56.8 ps better at SS (``ext_llr[162]`` +116.8 against +60.1 ps at 330 ps), so the outputs did not miss at 405 ps and the stretch table was pessimistic.
+     - Port paths are timed in OpenSTA from the DEF, the OpenRCX SPEF and the SDC, one corner a session, and the budget table was redone from them.
+     - On the base, these sessions equal sign-off's figures for ``ext_llr[162]``, ``ext_llr[90]``, ``apr_llr[108]`` and ``apr_llr[176]``. ``make timing-detector_eco``.
+   * - E4
+     - moderate
+     - 39 runs have a buffer ahead of the inverter, which the plan kept and its estimate left out (``ext_slot[3]`` about 35 ps slower than estimated). The upsized inverter also loads QN.
+     - Each run is rebuilt from the first cell after QN. The inverter is driven by QN within 10 um of its register (64 moved), 36 buffers ahead of it are removed, and 3 with a scan or hold branch keep that branch off the run.
+     - ECO run: the 8 longest runs have +124.6 to +141.6 ps of setup at SS, listed in the note.
+   * - E5
+     - moderate
+     - 103 of the 198 inverters have no room for INVx3 with their neighbours locked, two of them against clock leaf buffers, so in-place upsizing means moving them or a clock cell, and the count could reach 527.
+     - An inverter is resized in place only where the sites that it gains hold fill (17 INVx3, 24 INVx2), and is kept otherwise. A moved inverter counts as moved. Repeaters are added only on runs over 140 um.
+     - ECO run and sign-off [frozen]: 262 moved and 8 added (270 of 518), ``clock_tree`` with 0 changes.
+   * - E6
+     - moderate
+     - The locked port entries ask only for a maximum of at least 330 ps, so an SDC that was never patched passes sign-off.
+     - ``signoff validate`` cannot show an extra 0.405 entry binding, and the locked entry binds first, so ``scripts/check_eco_budgets.py`` holds all 397 FEC-side ports to -max 405 and -min 0, and the others to the base's delays, on every copy of the SDC.
+     - ``make eco-selftest``, case ``ext_330`` (``ext_*`` back at 330 ps): 198 delays found wrong.
+   * - E7
+     - minor
+     - Spacing next to the 0.12 um straps is 0.072 um, so 17 pin positions, not 13, need up to 5 tracks of shift, and the plan's end positions are off the M5 grid.
+     - Every pin is on an M5 track with at least 0.084 um from a strap's edge to its centre line, shifted by up to 5 tracks in order and with a free track between pins. The stage fails otherwise.
+     - ECO run: 17 pins shifted by at most 5 tracks, router check clean. Sign-off's ``routing`` rule check has not yet finished on the edited strips.
+   * - E8
+     - minor
+     - The wire rate came from a horizontal M6 net driven by SLVT and LVT buffers, while the new runs are mostly vertical and the repeater Vt was left open.
+     - The run cells are SLVT by setting and the run nets are held to M4 to M7. The runs are judged by their measured slack, not by the rate.
+     - ECO run: worst output +108.2 ps of setup at SS with 405 ps (``ext_llr[26]``).
+   * - E9
+     - minor
+     - [frozen] kept only the port names, so a moved ``apr_*``, ``smp_*`` or ring pin would pass.
+     - [frozen] keeps ``pins`` and ``pin_order`` except ``ext_*``, and the stage compares the other 522 pins shape by shape.
+     - Sign-off ``--only frozen`` on the ECO run: both items pass with 198 changes allowed. ``make eco-selftest``, case ``pin_move``.

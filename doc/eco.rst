@@ -11,8 +11,10 @@ any constraint, RTL or test change is a patch in ``eco/`` that make applies to a
 copy. The clock tree is frozen, at most 2% of the top's instances may be added or
 moved, and the result must be proved equal to the base RTL.
 
-This note is the plan, written before any ECO script exists. Every figure comes
-from one of these sources:
+This note began as the plan, written before any ECO script existed. An
+independent review found nine faults in it (E1 to E9 in the design review), and
+the stage was then built with them fixed. Where the built stage differs from the
+plan, the section says so. Every figure comes from one of these sources:
 
 ========= ======================================================================
 source    what was read
@@ -22,13 +24,42 @@ base      the routed top of cdb57cd: ``build/detector/route/final.odb``,
           This is the layout that the whole sign-off run at f30c319 passed.
 sign-off  that run's reports, ``build/signoff/detector/`` (``report.json``,
           ``timing/func/SS`` and ``FF``, ``parasitics/SS.spef`` and ``FF.spef``)
-timing    our static timing of the base database in ``func``, with sign-off's
-          SPEF and sign-off's reference register for each corner, one session
-          per corner, worst path to or from every FEC-side port. It repeats
-          sign-off's worst setup (+14.88 ps, sign-off +14.77, feeder to bank 3)
-          and worst hold (+5.37 ps, sign-off +5.39, ``apr_llr[176]``).
-flow      the flow's reports of the same build (``build/detector/route/``)
+timing    the plan's static timing of the base in the layout tool, with sign-off's
+          SPEF, one session per corner
+ECO run   ``make eco``, ``make timing-detector_eco``, ``make eco-selftest``,
+          ``equiv-detector_eco`` and ``flush-detector_eco`` with the scripts of this
+          change, on a copy of the base build of cdb57cd. Port figures come from
+          the OpenSTA sessions of ``timing-detector_eco``.
+flow      the flow's reports of the base build (``build/detector/route/``)
 ========= ======================================================================
+
+The stage
+---------
+
+``make eco`` builds ``build/detector_eco/`` from the base's routed and filled top
+in four steps:
+
+#. The base is extracted with OpenRCX as sign-off extracts it, and timed in one
+   layout-tool session per corner (SS and FF) with the revision's SDC. Each
+   session keeps the clock arrival of every register, the port budgets'
+   reference register and the worst path of every FEC-side port
+   (``measure/before_*``).
+#. ``flow/eco.tcl`` (``ECO_STEP=edit``) moves the pins, rebuilds the extrinsic
+   runs, takes out the surplus hold buffers, places the moved and added cells
+   with every other cell locked, routes the touched nets again, fills and writes
+   ``route/final.{odb,def,v,spef}``.
+#. The revision is extracted and timed the same way (``measure/after_*``). This
+   step fails if a clock arrival or the reference register's latency moved by
+   more than 0.5 ps, or if an input that lost a hold buffer is under 10 ps of
+   hold at FF.
+#. The GDS is merged as the base's is.
+
+The settings are ``eco/settings.json``, in the order of these steps, and the
+SDC is ``build/detector_eco/constraints/detector_func.sdc``, the base's with
+``eco/detector_func.sdc.patch`` applied. No stage of the base reads either file.
+The stage took 6 min 13 s in the ECO run with the GDS merge, of which the edit
+session took under two minutes, and two more runs gave the same DEF byte for
+byte.
 
 Base figures
 ------------
@@ -44,346 +75,334 @@ east edge pins (M4, 0.558 um pitch)          397: ``apr_*`` at y 223.69 to     b
                                              444.59
 extrinsic output registers (198 SDFHx1)      one column, x 661.4 to 665.7,     base
                                              y 334.4 to 403.5 (cell centres)
-their clock arrival at SS (late)             456.85 to 459.75 ps               timing
-their clock to QN at SS, as loaded           82.4 to 128.7 ps (mean 97.8)      timing
 mean clock arrival of ``clk``                433.66 ps (SS), 274.43 ps (FF)    sign-off
 reference register of the port budgets       SS: ``g_engine[0].u_bank.``       sign-off
                                              ``out_data[254]``, FF:
                                              ``u_ext_merge.hold_0[2][24]``
+standard cells of the top                    25,911                            base
 ============================================ ================================= ========
 
 The bank of extrinsic registers has no bit order (the correlation of bit index
 with height is 0.21), so the order of the new pins does not follow from it.
 
-Pin plan
---------
+Pins
+----
 
-The extrinsic bus keeps the base's name order (``ext_first``,
-``ext_llr[0]`` to ``ext_llr[191]``, ``ext_slot[0]`` to ``ext_slot[3]``,
-``ext_valid``) and runs from east to west. On the east edge the base runs it
-northward, so the bus keeps its sense of rotation round the die and the FEC
-sees the same sequence. ``ext_first`` is nearest the north-east corner and
-``ext_valid`` comes last, at the west end. Timing does not care, since every
-bit has the same budget and the bank has no bit order. ``ext_valid``'s register
-stands high in the bank (y 398.1), so its run to the far end is only 114 um.
+The extrinsic bus keeps the base's name order (``ext_first``, ``ext_llr[0]`` to
+``ext_llr[191]``, ``ext_slot[0]`` to ``ext_slot[3]``, ``ext_valid``) and runs from
+east to west, so that it keeps its sense of rotation round the die.
 
 =========================== ====================================================
-item                        plan
+item                        as built
 =========================== ====================================================
 ports                       198 ``ext_*`` outputs
-edge                        north, y = 446.85 um
-stretch                     0.84 to 1.0 of the edge inside its 2 um corners
-                            (as ``flow/pins.tcl`` counts), x = 597.07 to
-                            710.42 um, inside the east half (356.21 to
-                            712.42 um)
-first and last pin centre   ``ext_valid`` at 597.36 um, ``ext_first`` at
-                            710.14 um
-pitch                       0.5725 um, snapped to M5 tracks (0.528 or 0.576 um)
-layer                       M5, the layer of the base's other horizontal edge
-order                       name order from east to west
+edge and layer              north, M5, the layer of the base's other horizontal
+                            edge
+stretch                     0.84 to 1.0 of the edge inside its 2 um corners (as
+                            ``flow/pins.tcl`` counts), x = 597.074 to 710.422 um
+pitch                       0.5725 um from the east end, each pin on the nearest
+                            M5 track (0.012 + 0.048k um)
+first and last pin centre   ``ext_first`` at 710.220 um, ``ext_valid`` at
+                            597.372 um
+strap clearance             0.084 um from a pin's centre line to the edge of an M5
+                            strap (0.072 um of the LEF's spacing next to wide
+                            wires, and half the pin)
 =========================== ====================================================
 
-Checks against the edge:
-
-* the stretch takes 113.35 um of the 356.21 um east half. At 0.048 um the
-  stretch has 2,361 M5 tracks, so each pin has at least 10 free tracks beside
-  it. The pin density is that of the base's east edge (0.558 um), so the
-  chip-level route to the FEC needs no more tracks per bit than before.
-* the north edge has no pins in the base. The top's M5 straps (VSS at
-  591.06 + 5.4k um, VDD 0.192 um east of it, 0.12 um wide) end at y 444.71, 2 um
-  short of the pins. 13 of the 198 pin positions lie in line with a strap pair,
-  and the ECO moves each of them by at most 4 tracks (0.192 um) so that every
-  pin has a straight M5 approach.
-* nothing changes for the other 520 signal ports. The 199 ``apr_*`` ports
-  (``apr_valid``, ``apr_llr[191:0]``, ``apr_due``, ``apr_due_first``,
-  ``apr_due_slot[3:0]``) keep their east-edge places and shapes. Their input
-  paths are the most hold-critical ones at FF, so they are not moved. The east
-  edge above 334.14 um is left free.
-
-We do not spread the bus over the whole east half (1.789 um pitch). The far
-pins would then be up to 416 um from the bank, which buffering cannot close
-(see below). The stretch was chosen from the estimate in the next section, and
-it stands as an open question for the FEC team.
+17 pins lie too close to a VSS/VDD strap pair at the even pitch, and each moves
+to the nearest clear track, by at most 5 tracks (0.240 um), with at least one free
+track to each neighbour. The plan counted 13 such pins and 4 tracks, with a
+0.024 um spacing (E7). The other 522 ports keep their pins, which the stage
+compares shape by shape and sign-off's [frozen] ``pins`` checks again.
 
 Port budgets at 405 ps
 ----------------------
 
 Sign-off's SDC helper (``at_mean_arrival``) refers each port delay to the
-register whose clock arrival (midway between early and late) is nearest the mean
-of all registers. It picks
-that register for each corner in sign-off's sessions. Static timing then
-launches an input at that register's late arrival plus the input delay, and
-captures an output at its early arrival less the output delay, with clock
-reconvergence credit on the shared trunk. Every clock path carries 5% OCV.
+register nearest the mean clock arrival at each corner. The plan derived the
+output budget from the layout tool's timing, which captures an output at the
+reference's early arrival with credit for the shared clock path. Sign-off takes
+the late arrival with no credit, and reads every output 56.8 ps better at SS and
+25.9 ps better at FF (E3). The ECO therefore judges ports in OpenSTA sessions
+(``scripts/port_timing.tcl``). On the base with the base SDC, these sessions give
+sign-off's own figures to the picosecond: ``ext_llr[162]`` +116.84 ps and
+``apr_llr[108]`` +53.45 ps at SS, ``ext_llr[90]`` +64.92 ps and ``apr_llr[176]``
++5.39 ps at FF.
 
-Setup at SS (sign-off SPEF, 22 ps uncertainty):
+Worst slack of the base at 405 ps (OpenSTA on the base, setup at SS less 75 ps):
 
-======================================= ========================= =========================
-term                                    ``ext_*`` outputs         ``apr_*`` inputs
-======================================= ========================= =========================
-741 - 405 - 22, from the mean arrival   314 ps                    314 ps
-launch clock above the mean             23.2 to 26.1 ps (ext      31.1 ps (reference, late
-                                        registers, late 456.85    464.78)
-                                        to 459.75)
-capture clock below the mean            25.7 ps (reference, early 37.4 to 41.5 ps (word
-                                        402.63, plus 5.34 CRPR)   registers, early 392.2
-                                                                  to 396.3)
-setup time                              none (inside the 405)     17.7 to 42.8 ps
-left for the path, per port             262.2 to 265.1 ps, clock  200.1 to 227.2 ps, port
-                                        pin to port               to D
-base path                               165.1 to 279.9 ps         137.2 to 248.0 ps
-base slack at 330 ps, worst             +60.1 ps                  +53.3 ps
-base slack at 405 ps, worst             -14.9 ps                  -21.7 ps
-                                        (``ext_llr[162]``),       (``apr_llr[108]``),
-                                        5 ports under 0           49 ports under 0
-======================================= ========================= =========================
+======================== ============== ================ =========================
+ports                    setup at SS    ports under 0    hold at FF
+======================== ============== ================ =========================
+``apr_llr`` inputs       -21.55 ps      49               +5.39 ps (``apr_llr[176]``)
+``apr_valid``            +58.57 ps      0                +12.54 ps
+``apr_due*`` outputs     +88.35 ps      0                +73.50 ps
+``ext_*`` outputs        +41.84 ps      0                +64.92 ps
+======================== ============== ================ =========================
 
-All figures in the table come from the timing source. The announcement outputs
-``apr_due*`` keep +31.6 ps at 405 ps (``apr_due``), so they need no edit.
+So on the base's east pins only the a-priori inputs miss the 405 ps budget. The
+plan's claim that the outputs miss too (-14.9 ps) was the layout tool's reading.
 
-Hold at FF (8 ps uncertainty, minimum delay 0, reference
-``u_ext_merge.hold_0[2][24]``, timing source):
+Stretch of the north edge
+-------------------------
 
-* ``apr_*`` inputs: the path from port to D must take at least 51.1 to 62.6 ps,
-  by port, and takes 61.1 to 100.0 ps in the base. The worst is +5.37 ps (``apr_llr[176]``). The
-  405 ps raises only the maximum delay, so this hold is unchanged unless the ECO
-  removes buffers from these paths.
-* ``ext_*`` outputs: worst +39.0 ps (``ext_llr[90]``). Longer runs add delay, so
-  the margin grows.
-* ``apr_due*``: worst +47.5 ps (``apr_due_slot[0]``).
+The plan chose the stretch from an estimate of each run: 130 ps plus 59.3 ps per
+100 um from the register to the pin, against the layout tool's output budget.
+That budget was 56.8 ps short of sign-off's (E3), the estimate left out the
+buffer that 39 bits have ahead of the inverter (E4), and its wire rate came from
+a horizontal M6 net (E8). The plan's worst estimate for the 0.84 stretch was
++29.7 ps in the layout tool's terms, about +86 ps in sign-off's. The built runs
+give +108.2 ps (``ext_llr[26]``), so the estimate was conservative. Corrected by
+the 56.8 ps alone, the plan's table puts the 0.75 stretch at about +49 ps and the
+whole east half at about -55 ps. These two are estimates, and no layout was
+built for them.
 
-Even on the base's east pins, the extrinsic outputs miss at 405 ps. Their paths
-end in BUFx2 port buffers that drive up to 160 um with a slew near 100 ps. The
-inputs miss because several carry up to eight hold buffers (248 ps at SS) while
-keeping 37 to 40 ps of hold at FF. The hold buffers cost 2.47 times as much at
-SS as at FF (median of 878 cells).
+Runs of the extrinsic outputs
+-----------------------------
 
-Repeated wire at SS, measured on existing long nets of the base:
+Every run is traced by query from its port to its register through buffers and
+exactly one inverter, since the SDFH has only QN. The base holds 109 runs of the
+form register, inverter, buffer, 50 with a second buffer behind the inverter, and
+39 with a buffer ahead of it. The stage rebuilds each run from the first cell
+after QN (E4):
 
-.. list-table::
-   :header-rows: 1
+* the inverter is driven by QN and stays where it is if it lies within 10 um of
+  its register. Otherwise it moves next to the register. 64 inverters moved, all
+  those far from the bank, so the QN nets stay short.
+* an inverter that stays is resized in place to INVx3 or INVx2 (SLVT) where the
+  sites it gains hold only fill (E5). 17 took INVx3 and 24 INVx2. 93 INVx1 keep
+  their size, as no site beside them was free.
+* the last buffer before the port is upsized to BUFx12f_SL and moves onto the run,
+  at most 30 um from the inverter along the straight line to the pin. It drives
+  the rest, in stages of up to 110 um. The 8 runs over 140 um (``ext_first``,
+  ``ext_llr[182,187,190,191]``, ``ext_slot[0,2,3]``) get one added BUFx12f_SL
+  repeater.
+* the 57 buffers between inverter and port buffer and 36 of the 39 buffers ahead
+  of the inverter are removed. The other three (``rebuffer13528`` and
+  ``rebuffer13529``, which also drive a scan input, and ``rebuffer790``, which
+  also drives ``hold25213``) keep that branch and leave the run.
 
-   * - net
-     - repeaters
-     - layers
-     - length
-     - sign-off, per 100 um
-     - flow, per 100 um
-   * - a-priori beat to engine 0 in the north corridor (``rebuffer6998`` to
-       ``rebuffer16818``)
-     - BUFx12f_L and BUFx5_L, stages of 118 and 70 um
-     - M6 99%
-     - 187.9 um
-     - 59.3 ps
-     - 54.9 ps
-   * - spine hop to bank 3 (``wire24335`` to ``rebuffer24537``)
-     - 18 BUFx12f_SL, 24 um apart
-     - M6 62%, M5 16%, M7 13%, M4 9%
-     - 431.0 um
-     - 100.9 ps
-     - 98.7 ps
-   * - clock trunk (``trunk_root_1`` to ``trunk_node_6``)
-     - BUFx16f_L, 140 um apart
-     - M6 68%, M7 32%
-     - 298.1 um
-     - 41.8 ps
-     - 41.7 ps
+The run nets are held to M4 to M7, as the spine's are. Runs are 60.6 to 175.9 um
+long (median 96.1). The moved and added cells landed within 12.2 um of their
+targets. SLVT is used for the run cells because its share of the top's cells
+(22.9%) leaves room under the 35% limit.
 
-Distances are Manhattan between the repeaters (timing source and the base DEF's
-routes). The spine hop is dense because repair packed its repeaters 24 um
-apart, so its cell delays set its rate. The beat net runs in the same corridor,
-on the same layer and in the same direction as the new extrinsic runs, so we
-plan with 59.3 ps per 100 um.
+================ ======== ================================= =====================
+port             run (um) cells                             setup at SS, hold at FF
+================ ======== ================================= =====================
+``ext_slot[3]``  175.9    INVx3, BUFx12f, BUFx12f           +124.56, +90.20 ps
+``ext_slot[2]``  171.9    INVx3, BUFx12f, BUFx12f           +132.79, +86.27 ps
+``ext_first``    160.2    INVx3, BUFx12f, BUFx12f           +135.06, +84.10 ps
+``ext_slot[0]``  147.9    INVx3, BUFx12f, BUFx12f           +135.80, +82.44 ps
+``ext_llr[190]`` 144.5    INVx3, BUFx12f, BUFx12f           +136.14, +82.38 ps
+``ext_llr[187]`` 144.5    INVx3, BUFx12f, BUFx12f           +136.22, +82.42 ps
+``ext_llr[191]`` 143.4    INVx3, BUFx12f, BUFx12f           +136.97, +81.56 ps
+``ext_llr[182]`` 140.1    INVx3, BUFx12f, BUFx12f           +141.56, +78.60 ps
+================ ======== ================================= =====================
 
-Each extrinsic path is then estimated as 130 ps plus 59.3 ps per 100 um of
-Manhattan distance from its register to its new pin. The 130 ps is clock to QN
-(85 ps, the lightest-loaded register reads 82.4 ps) plus 45 ps for the inverter
-and the port stage. The base's 198 paths, less clock to QN and fitted against
-distance, give 47.6 ps at zero length. The estimate for each bit uses its own
-budget from the table above:
+Hold buffers on the a-priori inputs
+-----------------------------------
 
-====================== ======================= ========= ========== =============== ===========
-stretch of north edge  x (um)                  pitch     longest    worst estimate  ports
-                                                         run                        under 0
-====================== ======================= ========= ========== =============== ===========
-0.50 to 1.0            356.21 to 710.42        1.789 um  415.7 um   -112.0 ps       72
-0.75 to 1.0            533.32 to 710.42        0.894 um  239.2 um   -7.8 ps         2
-0.80 to 1.0            568.74 to 710.42        0.716 um  204.1 um   +13.0 ps        0
-0.84 to 1.0 (plan)     597.07 to 710.42        0.572 um  175.9 um   +29.7 ps        0
-0.88 to 1.0            625.41 to 710.42        0.429 um  160.2 um   +39.0 ps        0
-====================== ======================= ========= ========== =============== ===========
+Every ``apr_valid`` or ``apr_llr`` input whose setup slack at SS is under 15 ps
+loses hold buffers (``hold*``, single fanout) from its worst path. The stage takes
+the smallest buffer that alone restores 15 ps, or else the largest and goes on,
+while the hold slack at FF, less the buffer's delay at FF, stays at 11 ps or more
+(the 10 ps margin and 1 ps for the estimate). Slacks and delays come from the
+``measure/before`` sessions, one corner each, because sign-off picks the
+reference register at each corner alone.
 
-On the planned stretch the runs are 61.3 to 175.9 um (median 94.9). Each is
-0.1 to 66.0 um along the edge and 43.3 to 112.5 um up to it, and 113 pins lie
-west of their register. The worst estimate moves with the wire rate as follows:
-+60.5 ps at the trunk's 41.8 ps per 100 um, +37.5 ps at the flow's 54.9, +2.1 ps
-at 75 (3 ports under 15 ps) and -43.5 ps at the spine's 100.9 (16 ports under 0).
-The planned stretch closes by buffering alone if the repeaters are kept 70 to
-100 um apart. The whole half does not close, even at the trunk's rate (-39.4 ps,
-35 ports under 0).
+The rule took 73 buffers off 73 inputs (the plan counted 81 on 73 at this margin).
+Measured after routing, setup came within -3.0 to +2.4 ps of the plan (mean
++0.1 ps) and hold within -1.6 to +0.8 ps. The worst input is ``apr_llr[2]`` at +13.15 ps
+of setup, and the least hold among them is +16.52 ps (``apr_llr[23]``).
 
-For the a-priori inputs, the ECO removes surplus hold buffers. It takes them
-from every input whose setup slack at 405 ps is under 10 ps, keeping its FF hold
-at 10 ps or more. By the delays of each removed cell at SS and FF, this fixes
-67 inputs with 72 buffers removed (73 inputs and 81 buffers at a 15 ps setup
-margin), and every such input has the hold to spare.
+Cells and the 2% limit
+----------------------
 
-Cell changes
-------------
+The limit counts the top's standard cells: 25,911 in the base (logic, registers,
+buffers, clock buffers, one tie cell), and not its 23,047 tap cells, 5,583,379
+fillers or 5 partitions, whose number follows the area. 2% of 25,911 is 518.
+The stage counts from its own record of the base and fails above the limit, both
+on the plan and after placement and routing.
 
-Every extrinsic run is rebuilt from the inverter that follows the register's
-QN, because the SDFH has only QN. Nothing ahead of that inverter is touched,
-which includes the scan connection from QN. The inverters (x 654.1 to 660.7 um)
-stand on the way north, so keeping them in place lengthens no run by more than
-14.7 um (``ext_first``). Each bit gets one repeater, its own port buffer moved
-onto the run, so that the run has two driving stages of at most 88 um. The 8
-runs over 140 um get a second, added repeater. The horizontal part runs on M6
-and the vertical part on M5 or M7, and the nets are limited to M4 to M7 as the
-spine's are.
+================ ======== ======== ========================== =========
+change           plan     maximum  ECO run                    sign-off
+                          planned                             [frozen]
+================ ======== ======== ========================== =========
+moved            198      198      262: 198 port buffers,     262
+                                   64 inverters
+added            8        92       8 repeaters                8
+added and moved  206      290      270 (1.04%)                270
+resized in place 198               41 inverters               303
+removed          129               166: 93 run buffers,       166
+                                   73 hold buffers
+================ ======== ======== ========================== =========
 
-================================================ ====================== ===============
-change                                           cells                  counts in the
-                                                                        2% goal
-================================================ ====================== ===============
-port buffer of each ``ext_*`` port, moved onto   198                    moved
-its run at the split point and upsized (BUFx6f
-or BUFx12f)
-repeater added on runs over 140 um               8 expected, 92 at most added
-                                                 (every run over
-                                                 100 um)
-inverter after each extrinsic register, upsized  up to 198              no (resized)
-in place (INVx3 or INVx4)
-buffers between that inverter and the old port   57                     no (removed)
-buffer
-hold buffers on the a-priori inputs              72 on 67 inputs        no (removed)
-registers, clock cells, tie cells, partitions    0
-================================================ ====================== ===============
+Sign-off's ``cells_resized`` also counts the 262 moved cells whose master changed.
+The fill was the plan's open question. The stage takes out 37,374 fillers round
+the targets and the growing inverters, and fills the gaps again. 25,885 of them
+come back with the same name, master and place, and the top then holds 5,582,558
+fillers. Sign-off's ``cells_added`` is 8, so it does not count fill.
 
-No register moves. A register is a sink of the frozen tree, and moving it would
-move a leaf pin, change its clock wire and break the clock_tree table below. It
-would also move the port budgets' reference if the register were the nearest to
-the mean. No flop is added.
+Clock network
+-------------
 
-Instance count and the 2% limit
--------------------------------
+Before any edit, the stage records every clock cell (master, place,
+orientation), the sinks of every clock net and a summary of its wire (length,
+wire words and their checksum): 323 cells and 324 nets. Its plan refuses a clock
+cell or net among the cells to move or remove, and after routing it fails on any
+change of a clock cell or of a clock net's sinks. The clock nets and cells are
+dont_touch while the router works. No timing repair runs after routing, because
+the plan names every cell that may change and a repair could add or move others.
+The router's own antenna cure is the only repair left, and the kit's LEF gives it
+nothing to cure.
 
-The limit counts the top's standard cells. We read the base database (DEF
-components and the database's instances, with the same totals) by script:
+The router may move a clock wire to make way, whatever its wire type (E1). We
+let it, and judge the clock by its cells and sinks, compared exactly, and by the
+arrival at every register and partition clock pin, compared in the
+``measure/after`` sessions against the base at SS and FF within 0.5 ps. The
+wires are only reported. In the ECO run the router left all 324 clock wires as
+they were, and the largest arrival shift was 0.280 ps at SS and 0.150 ps at FF.
+The reference register's latency stayed at 433.645 ps at SS and moved from
+274.490 to 274.505 ps at FF. At FF the register nearest the mean changed from
+``u_ext_merge.hold_1[7][1]`` to ``u_ext_merge.in_data[173]``, which has the same
+latency, so the stage compares the latency and not the name.
 
-=============================================== ========== =============
-instances of the base top                       count      in the basis
-=============================================== ========== =============
-standard cells (logic, registers, buffers,      25,911     yes
-clock buffers, one tie cell)
-tap cells                                       23,047     no
-fill                                            5,583,379  no
-decap                                           0          no
-partitions (feeder, engines 0 to 3)             5          no
-total                                           5,632,342
-=============================================== ========== =============
+Timing of the revision
+----------------------
 
-Taps and fill are physical cells whose number follows the area, not the
-design, and the partitions are left unchanged. 25,911 equals the flow's
-``cells`` (final.rpt) and sign-off's ``placed_cells``. Adding the partitions
-would give 25,916, which rounds to the same limit. The ECO may add and move at
-most 2% of 25,911, which is 518 cells. We expect 198 moved and 8 added (206,
-0.80%), and at most 198 and 92 (290, 1.12%). Sign-off's [frozen] figures
-``cells_added`` and ``cells_moved`` are the ones held to the limit.
+``make timing-detector_eco`` extracts the revision with OpenRCX, times each mode
+and corner in a layout-tool session of its own, as ``timing-LEVEL`` does, and
+times the FEC-side ports in OpenSTA at SS and FF. It fails on a port under 10 ps
+of setup at SS or under 0 ps of hold at FF. Worst slack of each port group in the
+ECO run:
 
-Staying inside the rules
-------------------------
+================= ============ =================== ============ ====================
+group             setup at SS  port                hold at FF   port
+================= ============ =================== ============ ====================
+``apr_llr``       +13.15 ps    ``apr_llr[2]``      +5.38 ps     ``apr_llr[176]``
+``apr_valid``     +58.53 ps    ``apr_valid``       +12.58 ps    ``apr_valid``
+``apr_due``       +88.43 ps    ``apr_due``         +115.15 ps   ``apr_due``
+``apr_due_first`` +92.65 ps    ``apr_due_first``   +97.59 ps    ``apr_due_first``
+``apr_due_slot``  +116.50 ps   ``apr_due_slot[1]`` +73.49 ps    ``apr_due_slot[0]``
+``ext_first``     +135.06 ps   ``ext_first``       +84.10 ps    ``ext_first``
+``ext_llr``       +108.18 ps   ``ext_llr[26]``     +62.17 ps    ``ext_llr[103]``
+``ext_slot``      +124.56 ps   ``ext_slot[3]``     +74.32 ps    ``ext_slot[1]``
+``ext_valid``     +163.80 ps   ``ext_valid``       +65.83 ps    ``ext_valid``
+================= ============ =================== ============ ====================
 
-* Clock network. Before any edit, the stage records every cell on a clock net
-  with its master, place and orientation: trunk buffers, delay cells, group
-  taps, tree buffers, clock gates and the ring node's buffers. It also records
-  each clock net's sinks and the length and shape count of its wire. Its edit
-  steps refuse a cell or net of that set, and only the moved and added cells are
-  placed, every other cell locked, as in the post-route clock trim. Only the
-  touched nets are routed again. After routing, the stage compares the record
-  and fails on any difference. ``make eco-selftest`` runs the stage with a
-  planted edit, a settings copy that names the leaf buffer
-  ``clkbuf_leaf_6_tap_east_net_18`` among the cells to move, and must see the
-  stage fail on its clock check. Sign-off's [frozen] clock_tree checks the same
-  independently.
-* Equivalence. Pins move and logic does not. The netlist differs from the base
-  only in buffers (moved, added, removed) and inverter sizes, and every port and
-  register keeps its name. The flow's equivalence run on the ECO netlist
-  against the RTL, and sign-off's equiv and rtl checks, prove it.
-* Scan. There is no new flop, no register moves, and no edit reaches an SI, SE
-  or the clock. The chains keep the base's order, and the scan flush simulation
-  runs again on the ECO netlist.
-* Partitions. Feeder and engine are unchanged and keep the base's databases,
-  GDS, LEF and timing views (``build/feeder``, ``build/engine``). The ECO
-  configuration names the same files.
+The whole top in the layout-tool sessions: func setup at SS +13.10 ps
+(``apr_llr[2]``), hold at FF +5.49 ps, shift setup at SS +4,884 ps, hold at FF
++5.49 ps. The outputs keep over 100 ps at 405 ps, so the runs have far more
+margin than the plan's 15 ps. The inputs keep the 10 to 15 ps aim for setup.
+
+Hold at FF is under the 10 ps aim on 14 a-priori inputs. 13 of them were under it
+in the base, with the same buffers, and moved by less than 0.4 ps. The
+fourteenth, ``apr_llr[191]``, fell from +11.79 to +9.03 ps, and 10 other inputs
+lost 0.5 to 2.0 ps of hold, although no cell of theirs changed. Their wires run
+east along M6 in the corridor that the old extrinsic runs took to the east edge
+(``apr_llr[191]`` at y 361 um from x 663 to 710 um, its wire unchanged), and the
+removed runs took coupling capacitance off them. The measure step lists every
+such loss. No hold fails.
 
 Sign-off setup
 --------------
 
-* SDC: a patch in ``eco/`` against ``constraints/detector_func.sdc``, which make
-  applies to a copy in the ECO's build folder. It sets 405 ps as the maximum
-  delay on ``apr_valid``, ``apr_llr[*]``, ``apr_due*`` and ``ext_*``, and every
-  minimum stays 0. ``apr_due*`` is held to 405 ps as well, because the
-  announcements go to the FEC. Scan ports stay at 330 ps and the ``shift`` SDC is
-  unchanged (3 ns on every port).
-* ``signoff/detector_eco.toml`` includes the same locked limits. Their ``apr_*``
-  and ``ext_*`` entries of 330 ps bind first and ask only that the SDC's maximum
-  be at least 330 ps, so the 405 ps stands in the ECO's SDC, which sign-off
-  times. The configuration adds no port entry. It keeps the base's macros, scan
-  and crossing entries and ``files.synth`` (the RTL is unchanged), and its
-  ``files`` name the ECO's DEF and GDS.
+* SDC: ``eco/detector_func.sdc.patch`` sets 405 ps as the maximum delay on
+  ``apr_valid``, ``apr_llr[*]``, ``apr_due*`` and ``ext_*``, and every minimum stays
+  0. ``apr_due*`` is held to 405 ps as well, because the announcements go to the
+  FEC. Scan ports stay at 330 ps and the ``shift`` SDC is unchanged (3 ns on every
+  port).
+* Port targets (E6): the locked entries for ``apr_*`` and ``ext_*`` (330 ps) bind
+  first and ask only that the SDC's maximum be at least 330 ps, so they would pass
+  an SDC that was never patched. ``signoff validate`` accepts an extra 0.405 entry
+  but checks only keys, types and limits, and by the first-match rule the locked
+  entry binds ahead of it, so none is added. ``scripts/check_eco_budgets.py``
+  reads the patched SDC with the base netlist's ports and fails unless each of the
+  397 FEC-side ports has exactly -max 405 and -min 0 and every other port has the
+  base's delays. Make runs it on every new copy of the SDC.
+* ``signoff/detector_eco.toml`` includes the same locked limits, keeps the base's
+  macro, scan and crossing entries and ``files.synth`` (the RTL is unchanged), and
+  its ``files`` name the revision's DEF, GDS and SDC. Its paths take ``$build``
+  (default ``build``), so that a copy of the build can be checked with
+  ``-D build=FOLDER``.
+* [frozen] starts from ``build/detector/route/final.def`` and keeps ``clock_tree``,
+  ``logic``, ``ports``, ``outline``, ``pins`` and ``pin_order``, the last two
+  except ``ext_*`` (E9). A goal holds ``cells_added + cells_moved`` to 518.
 * The ECO writes to its own build folder (``build/detector_eco/``), not to
   ``build/detector/eco/``, which still holds the clock trim's output from before
   its rename.
-* [frozen] and the goal. These two tables were read by ``signoff validate`` in a
-  scratch copy of the top's configuration (valid). Nothing was run.
 
-::
+Verification
+------------
 
-    [frozen]
-    start = "build/detector/route/final.def"
-    keep = ["clock_tree", "logic", "ports", "outline"]
-    reason = "FEC revision: extrinsic pins to the north edge, buffers only"
+======================================== =========================================
+check                                    ECO run
+======================================== =========================================
+equivalence with the base RTL            EQUIVALENT (``equiv-detector_eco``); its
+                                         self-test swapped a gate and was caught
+scan flush                               12 chains passed; the self-test's cut
+                                         chain was caught
+``make eco-selftest``                    each planted fault stopped the stage with
+                                         its own message (below)
+sign-off ``--only frozen``               PASS, 7 of 7 items
+sign-off ``--only routing``              5 of 6 items pass, ``rules`` not finished
+sign-off ``--only placement``            not finished
+======================================== =========================================
 
-    [[goal]]
-    figure = "eco_cells"
-    value = "cells_added + cells_moved"
-    max = 518
+The self-test plants five faults, each in a copy of the settings or the SDC:
+
+* a clock cell among the cells to move: "clock cell or net
+  clkbuf_leaf_4_tap_east_net_18 named among the cells to move";
+* that cell's master changed after routing: "clock network changed: clock cell
+  clkbuf_leaf_4_tap_east_net_18 changed from {BUFx12f_ASAP7_75t_L ...} to
+  {BUFx16f_ASAP7_75t_L ...}";
+* repeaters every 4 um: "3479 cells added and moved planned, over the limit of
+  518";
+* the pin of ``apr_valid`` moved by one M4 track: "pin of apr_valid changed";
+* ``ext_*`` back at 330 ps in the SDC: "check_eco_budgets: FAIL, 198 delays
+  wrong".
+
+The clock cell of the first two is found by query, as the one that clocks the
+register of ``ext_first``.
+
+The sign-off runs of placement and routing were ended by the machine running
+out of memory (openroad killed with signal 9) while other whole runs shared it.
+Routing passed ``inside``, ``opens`` (0 of 27,546 nets), ``shorts`` and both layer
+items, and its rule check had found the same raw markers as the base's run in
+every strip that it finished (x under 566 um), so the strips with the edit were
+not checked. Both checks must be run again. The stage's own ``check_placement``,
+router check and ``check_wiring`` found nothing.
+
+On the base of d18fba5
+---------------------
+
+The stage ran once more on the base that the end-to-end sign-off run passed
+(channels of 9.99 um, bank offsets 55, 80 and 105 ps; 26,625 standard cells, so the
+limit is 532 and the configuration's goal was raised to it). It placed the 198 pins,
+added 10 cells and moved 263 (273, 1.03%), resized 30 and removed 107, among them 60
+hold buffers on 35 a-priori inputs. The clock's cells and sinks were unchanged, the
+router moved none of the 314 clock wires, and the largest clock arrival shift was
+0.33 ps at SS and 0.18 ps at FF, with the port budgets' reference unchanged. The
+timing stage then failed its own floor: four a-priori inputs keep positive setup at
+SS but under 10 ps (``apr_llr[74]`` +0.30 ps, ``apr_llr[82]`` +5.42 ps,
+``apr_llr[69]`` +5.80 ps, ``apr_llr[94]`` +7.66 ps). Their hold buffers were left in
+by the removal rule, which must be revisited on this base before the revision's
+whole run.
 
 Open questions and risks
 ------------------------
 
 * The FEC's revision is pending approval. We read "the east half of the north
-  edge" as a stretch within that half. If the FEC needs the bus spread over the
-  whole half, runs reach 416 um and miss by up to 112 ps. Only a new pipeline
-  register or a moved extrinsic bank would close that, which means a functional
-  change or a moved clock sink.
-* The long route from the register bank to the north edge has about 30 ps of
-  estimated margin, and only if the repeaters stay 70 to 100 um apart. At the
-  spine's packing, 16 ports would miss. Sign-off reads long M6 runs slower than
-  the flow: 59.3 against 54.9 ps per 100 um on the beat net, and +14.9 against
-  +30.9 ps on the spine hop. The ECO stage should therefore close the extrinsic
-  and a-priori paths with 15 ps to spare on the flow's extraction.
-* Hold at FF on the a-priori inputs has 5.37 ps in the base and no room to
-  spare. Each hold buffer that the ECO removes must leave 10 ps. Sign-off's
-  reference register differs between SS (a bank-0 register) and FF (an
-  extrinsic-merge register on a north tap), and a session that times both
-  corners picks only one. The stage must therefore time each corner in its own
-  session, as sign-off does.
-* The reference register sets the CRPR on every port path: 5.3 ps at SS with
-  the bank-0 register, 14.1 ps at FF with sign-off's register and 33.2 ps at FF
-  with an extrinsic register in its place. If the ECO's wires changed the
-  extraction of clock nets, sign-off could pick another register and move every
-  port budget. The reference should be compared after the first trial.
-* Congestion on the north edge looks low. The base's global route flagged
-  5,827 gcells, of which 5,825 are in the south corridor, 2 in the north
-  corridor's east half and none above the extrinsic bank (flow,
-  ``congestion.rpt``). The area between the bank and the edge
-  (590 to 710 x 403 to 445 um) holds 142 cells and 545 taps.
-* Fill in the frozen figures. Each placed or moved cell displaces fillers, and
-  each vacated site takes new ones (about 3 for a BUFx2). That makes several
-  hundred new fillers. If sign-off counts them in ``cells_added``, the 518 cells
-  are exceeded. We will run ``signoff run --only frozen`` (own ``--out``
-  folder) on the first trial database. Until then the stage fills only the
-  vacated sites and reports its fillers apart.
-* The a-priori announcements are held to 405 ps on the reading that they are
-  FEC-side outputs. They pass either way (+31.6 ps).
+  edge" as a stretch within that half. The whole half is estimated at about
+  -55 ps in sign-off's terms, which only a new pipeline register or a moved
+  extrinsic bank would close.
+* The 14 a-priori inputs under 10 ps of hold at FF (worst +5.38 ps) are within
+  sign-off's limit but under the aim. A slower size or Vt of one hold buffer on
+  each would lift them without a count, but the plan names no such change, so it
+  needs its own review.
+* The stage finds everything by query and holds no coordinate of a cell, but it
+  ran only on the layout of cdb57cd. The next base (partitions shifted by up to
+  0.2 um) must be run through it again.
+* The revision has no hand-off views yet (``top_handoff`` takes the base's SDC),
+  and ``make signoff`` does not yet build or run it.

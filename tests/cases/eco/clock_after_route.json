@@ -1,0 +1,1 @@
+{"fault": {"clock_after_route": "ext_first"}}

@@ -1,0 +1,1 @@
+{"fault": {"move_clock_cell_of": "ext_first"}}

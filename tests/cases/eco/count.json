@@ -1,0 +1,1 @@
+{"runs": {"repeater_stage": 4.0}}

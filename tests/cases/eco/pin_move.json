@@ -1,0 +1,1 @@
+{"fault": {"shift_pin": "apr_valid"}}
