@@ -61,8 +61,12 @@ runs fed at the top's M7 crossings, timing as sign-off times it in the flow
 end-to-end `make signoff` with SIGNOFF PASS at every level.
 
 Open:
-- The FEC ECO revision: plan, review and stage written; its whole sign-off, flat
-  timing, hand-off views and place in `make signoff` and CI are not done.
+- The FEC ECO revision: plan, review and stage written (`make eco`,
+  `make eco-selftest`, `signoff/detector_eco.toml`). On the signed-off base it adds
+  and moves 273 cells (1.03%, limit 532) with the clock unchanged, but four a-priori
+  inputs keep only +0.3 to +7.7 ps of setup at 405 ps, under its 10 ps floor. Its
+  whole sign-off, flat timing, hand-off views and place in `make signoff` and CI are
+  not done ([ECO](doc/eco.rst)).
 - Release 1.0 has not been cut.
 - The flow's timer reads output ports 17 to 57 ps worse than sign-off, whose timer
   takes the other reference edge on outputs ([record](runs/flow_timing_alignment.rst)).
