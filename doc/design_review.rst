@@ -158,7 +158,7 @@ from the ECO run on the routed top of cdb57cd that the note describes.
      - minor
      - Spacing next to the 0.12 um straps is 0.072 um, so 17 pin positions, not 13, need up to 5 tracks of shift, and the plan's end positions are off the M5 grid.
      - Every pin is on an M5 track with at least 0.084 um from a strap's edge to its centre line, shifted by up to 5 tracks in order and with a free track between pins. The stage fails otherwise.
-     - ECO run: 17 pins shifted by at most 5 tracks, router check clean. Sign-off's ``routing`` rule check has not yet finished on the edited strips.
+     - ECO run: 17 pins shifted by at most 5 tracks, router check clean, sign-off ``--only routing`` passed with 0 rule violations.
    * - E8
      - minor
      - The wire rate came from a horizontal M6 net driven by SLVT and LVT buffers, while the new runs are mostly vertical and the repeater Vt was left open.

@@ -27,9 +27,10 @@ sign-off  that run's reports, ``build/signoff/detector/`` (``report.json``,
 timing    the plan's static timing of the base in the layout tool, with sign-off's
           SPEF, one session per corner
 ECO run   ``make eco``, ``make timing-detector_eco``, ``make eco-selftest``,
-          ``equiv-detector_eco`` and ``flush-detector_eco`` with the scripts of this
-          change, on a copy of the base build of cdb57cd. Port figures come from
-          the OpenSTA sessions of ``timing-detector_eco``.
+          ``equiv-detector_eco`` and ``flush-detector_eco`` on a copy of the base
+          build of cdb57cd, and again on the base of d18fba5 (its own section).
+          Port figures come from the OpenSTA sessions of
+          ``timing-detector_eco``.
 flow      the flow's reports of the base build (``build/detector/route/``)
 ========= ======================================================================
 
@@ -211,10 +212,19 @@ while the hold slack at FF, less the buffer's delay at FF, stays at 11 ps or mor
 ``measure/before`` sessions, one corner each, because sign-off picks the
 reference register at each corner alone.
 
-The rule took 73 buffers off 73 inputs (the plan counted 81 on 73 at this margin).
-Measured after routing, setup came within -3.0 to +2.4 ps of the plan (mean
-+0.1 ps) and hold within -1.6 to +0.8 ps. The worst input is ``apr_llr[2]`` at +13.15 ps
-of setup, and the least hold among them is +16.52 ps (``apr_llr[23]``).
+Two kinds of buffer are left in, because their delay does not come back when they
+go: the one that the port drives, whose wire the port's outside driver then takes,
+and any buffer slower than 1.25 times the median of the candidates on its path,
+which drives a long wire that the cell ahead of it then takes. Both rules came
+from the base of d18fba5 (below), where the buffer next to the port of
+``apr_llr[74]`` was counted at 64 ps and gave back 41 ps. The run on cdb57cd was
+made before them.
+
+On cdb57cd the rule took 73 buffers off 73 inputs (the plan counted 81 on 73 at
+this margin). Measured after routing, setup came within -3.0 to +2.4 ps of the
+plan (mean +0.1 ps) and hold within -1.6 to +0.8 ps. The worst input is
+``apr_llr[2]`` at +13.15 ps of setup, and the least hold among them is +16.52 ps
+(``apr_llr[23]``).
 
 Cells and the 2% limit
 ----------------------
@@ -328,7 +338,8 @@ Sign-off setup
   ``-D build=FOLDER``.
 * [frozen] starts from ``build/detector/route/final.def`` and keeps ``clock_tree``,
   ``logic``, ``ports``, ``outline``, ``pins`` and ``pin_order``, the last two
-  except ``ext_*`` (E9). A goal holds ``cells_added + cells_moved`` to 518.
+  except ``ext_*`` (E9). A goal holds ``cells_added + cells_moved`` to 2% of the
+  base's standard cells, 532 for the base of d18fba5 (518 for that of cdb57cd).
 * The ECO writes to its own build folder (``build/detector_eco/``), not to
   ``build/detector/eco/``, which still holds the clock trim's output from before
   its rename.
@@ -346,8 +357,8 @@ scan flush                               12 chains passed; the self-test's cut
 ``make eco-selftest``                    each planted fault stopped the stage with
                                          its own message (below)
 sign-off ``--only frozen``               PASS, 7 of 7 items
-sign-off ``--only routing``              5 of 6 items pass, ``rules`` not finished
-sign-off ``--only placement``            not finished
+sign-off ``--only routing``              PASS, 6 of 6 items
+sign-off ``--only placement``            PASS, 4 of 4 items
 ======================================== =========================================
 
 The self-test plants five faults, each in a copy of the settings or the SDC:
@@ -366,29 +377,54 @@ The self-test plants five faults, each in a copy of the settings or the SDC:
 The clock cell of the first two is found by query, as the one that clocks the
 register of ``ext_first``.
 
-The sign-off runs of placement and routing were ended by the machine running
-out of memory (openroad killed with signal 9) while other whole runs shared it.
-Routing passed ``inside``, ``opens`` (0 of 27,546 nets), ``shorts`` and both layer
-items, and its rule check had found the same raw markers as the base's run in
-every strip that it finished (x under 566 um), so the strips with the edit were
-not checked. Both checks must be run again. The stage's own ``check_placement``,
-router check and ``check_wiring`` found nothing.
+The three checks passed in one run (``--only frozen,placement,routing``)
+and each in a run of its own. The first tries were ended by the machine running
+out of memory while other whole runs shared it. The rule check of ``routing``
+found more raw markers than the base's run in two strips over the edit (8
+against 3 and 5 against 0), and cleared them as it cleared the base's, with 0
+violations.
 
 On the base of d18fba5
----------------------
+----------------------
 
-The stage ran once more on the base that the end-to-end sign-off run passed
-(channels of 9.99 um, bank offsets 55, 80 and 105 ps; 26,625 standard cells, so the
-limit is 532 and the configuration's goal was raised to it). It placed the 198 pins,
-added 10 cells and moved 263 (273, 1.03%), resized 30 and removed 107, among them 60
-hold buffers on 35 a-priori inputs. The clock's cells and sinks were unchanged, the
-router moved none of the 314 clock wires, and the largest clock arrival shift was
-0.33 ps at SS and 0.18 ps at FF, with the port budgets' reference unchanged. The
-timing stage then failed its own floor: four a-priori inputs keep positive setup at
-SS but under 10 ps (``apr_llr[74]`` +0.30 ps, ``apr_llr[82]`` +5.42 ps,
-``apr_llr[69]`` +5.80 ps, ``apr_llr[94]`` +7.66 ps). Their hold buffers were left in
-by the removal rule, which must be revisited on this base before the revision's
-whole run.
+The stage ran again on the base that the end-to-end sign-off run passed (channels
+of 9.99 um, bank offsets 55, 80 and 105 ps; 26,625 standard cells, so the limit is
+532 and the configuration's goal was raised to it). Its first run there, with the
+removal rule of cdb57cd, left four a-priori inputs between +0.30 and +7.66 ps of
+setup at SS (``apr_llr[74]``, ``[82]``, ``[69]``, ``[94]``), under the 10 ps floor,
+because each had lost the buffer next to its port or a buffer on a long wire. With
+the two rules above, the ECO run on this base gave:
+
+=========================================== =====================================
+figure                                      ECO run on d18fba5
+=========================================== =====================================
+pins                                        198 placed, 522 others unchanged
+cells added and moved                       10 and 263 (273 of 26,625, 1.03%,
+                                            limit 532)
+resized in place, removed                   30, and 119 (47 run buffers, 72 hold
+                                            buffers on 35 inputs)
+clock                                       cells and sinks unchanged, 0 of 314
+                                            clock wires moved, arrival shift
+                                            0.36 ps (SS) and 0.20 ps (FF),
+                                            reference latency unchanged
+``apr_llr`` setup at SS, worst              +10.24 ps (``apr_llr[51]``), two more
+                                            inputs under 15 ps (+12.00 and
+                                            +14.97 ps)
+``apr_llr`` hold at FF, worst               +12.82 ps (``apr_llr[172]``)
+``apr_valid`` setup and hold                +35.52 ps, +30.06 ps
+``apr_due*`` setup and hold, worst          +115.94 ps, +71.05 ps
+``ext_*`` setup and hold, worst             +130.44 ps (``ext_slot[2]``),
+                                            +66.65 ps (``ext_llr[92]``)
+whole top, func                             setup +10.25 ps at SS, hold +7.20 ps
+                                            at FF (layout-tool sessions)
+equivalence, scan flush, ``eco-selftest``   EQUIVALENT, 12 chains passed, all five
+                                            faults caught
+=========================================== =====================================
+
+Port figures are the OpenSTA sessions of ``timing-detector_eco``. No FEC-side port
+is under 10 ps of hold at FF on this base, and six inputs lost 0.5 to 1.1 ps of
+hold with no cell of their own changed. Sign-off's ``frozen``, ``placement`` and
+``routing`` were run on cdb57cd only.
 
 Open questions and risks
 ------------------------
@@ -397,12 +433,13 @@ Open questions and risks
   edge" as a stretch within that half. The whole half is estimated at about
   -55 ps in sign-off's terms, which only a new pipeline register or a moved
   extrinsic bank would close.
-* The 14 a-priori inputs under 10 ps of hold at FF (worst +5.38 ps) are within
-  sign-off's limit but under the aim. A slower size or Vt of one hold buffer on
-  each would lift them without a count, but the plan names no such change, so it
-  needs its own review.
-* The stage finds everything by query and holds no coordinate of a cell, but it
-  ran only on the layout of cdb57cd. The next base (partitions shifted by up to
-  0.2 um) must be run through it again.
+* On cdb57cd, 14 a-priori inputs stay under 10 ps of hold at FF (worst
+  +5.38 ps), within sign-off's limit but under the aim. On d18fba5 none does. A
+  slower size or Vt of one hold buffer on each would lift them without a count,
+  but the plan names no such change, so it would need its own review.
+* The stage finds everything by query and holds no coordinate of a cell. It ran
+  on the layouts of cdb57cd and d18fba5 with the same settings.
+* Sign-off's ``frozen``, ``placement`` and ``routing`` ran on the revision of
+  cdb57cd only, and no whole sign-off run of the revision has been made.
 * The revision has no hand-off views yet (``top_handoff`` takes the base's SDC),
   and ``make signoff`` does not yet build or run it.

@@ -29,7 +29,8 @@
     "cells": "^hold",
     "setup_margin_ps": 15.0,
     "hold_margin_ps": 10.0,
-    "hold_allowance_ps": 1.0
+    "hold_allowance_ps": 1.0,
+    "long_wire_ratio": 1.25
   },
   "fill": {
     "window_x": 4.0,

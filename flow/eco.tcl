@@ -649,7 +649,24 @@ foreach port [lsort -dictionary [dict keys $setup_rows]] {
     if {![dict exists $fast $name] || [llength [loads [[signal_output $inst] getNet]]] != 1} {
       continue
     }
+    # The buffer that the port drives is left in. Without it the port's outside driver takes
+    # its wire, and a third of its delay stays: apr_llr[74] on the base of d18fba5 gained
+    # 41 ps where the buffer's 64 ps were counted.
+    if {[llength [[[signal_input $inst] getNet] getBTerms]] > 0} {
+      continue
+    }
     lappend candidates [list $name $delay [dict get $fast $name]]
+  }
+
+  # A buffer much slower than the path's median drives a long wire, which the cell ahead of
+  # it takes over when it goes, so only its own delay would come back. Such buffers are left
+  # in (on the base of d18fba5, apr_llr[65] gained about 36 of the 52 ps counted for one).
+  if {[llength $candidates] > 0} {
+    set delays [lsort -real [lmap candidate $candidates {lindex $candidate 1}]]
+    set median [lindex $delays [expr {[llength $delays] / 2}]]
+    set candidates [lmap candidate $candidates {
+      expr {[lindex $candidate 1] > [dict get $hold_rules long_wire_ratio] * $median ? [continue] : $candidate}
+    }]
   }
   set chosen {}
   set setup_now $setup
