@@ -63,8 +63,10 @@ end-to-end `make signoff` with SIGNOFF PASS at every level.
 Open:
 - The FEC ECO revision: plan, review and stage written (`make eco`,
   `make eco-selftest`, `signoff/detector_eco.toml`). On the signed-off base it adds
-  and moves 273 cells (1.03%, limit 532) with the clock unchanged, but four a-priori
-  inputs keep only +0.3 to +7.7 ps of setup at 405 ps, under its 10 ps floor. Its
+  and moves 273 cells (1.03%, limit 532) with the clock unchanged, and with its
+  hold-buffer removal fixed every FEC-side port meets its floors by the flow's
+  timing as sign-off times it (a-priori inputs +10.2 ps setup at SS, +12.8 ps hold at
+  FF at worst). Its
   whole sign-off, flat timing, hand-off views and place in `make signoff` and CI are
   not done ([ECO](doc/eco.rst)).
 - Release 1.0 has not been cut.
