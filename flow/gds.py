@@ -63,5 +63,9 @@ for cell in merged.each_cell():
 
 if errors:
     sys.exit(f"{errors} errors, {args.out} not written")
-merged.write(args.out)
+# Without the write time in its headers, the same layout gives the same file, so that its
+# SHA-256 shows whether a level's GDS changed.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(args.out, save_options)
 print(f"wrote {args.out}: {merged.cells()} cells")
