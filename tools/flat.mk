@@ -20,16 +20,20 @@ flat_signoff_corner_fast := FF
 # The routed layouts by default. FLAT_PLACED=1 takes the placed ones, with wires estimated from
 # the placement and ideal clocks, and the reports say so. A level's files can also be named
 # alone (FLAT_NETLIST_engine, FLAT_DEF_engine, FLAT_SPEF_engine_slow).
+# A revision of a level is named by FLAT_BUILD_LEVEL, the folder of its build and of its
+# sign-off run (FLAT_BUILD_detector=detector_eco), and its constraints by FLAT_SDC_MODE.
+flat_build   = $(or $(FLAT_BUILD_$(1)),$(1))
+flat_sdc     = $(or $(FLAT_SDC_$(1)),constraints/$(FLAT_TOP)_$(1).sdc)
 ifeq ($(FLAT_PLACED),1)
-flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(BUILD)/$(1)/place/placed.v)
-flat_def     = $(or $(FLAT_DEF_$(1)),$(BUILD)/$(1)/place/placed.def)
+flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(BUILD)/$(call flat_build,$(1))/place/placed.v)
+flat_def     = $(or $(FLAT_DEF_$(1)),$(BUILD)/$(call flat_build,$(1))/place/placed.def)
 flat_spef    = $(or $(FLAT_SPEF_$(1)_$(2)),$(FLAT_DIR)/parasitics/$(1).spef)
 flat_wires   = placement
 FLAT_CLOCKS  ?= ideal
 else
-flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(BUILD)/$(1)/route/final.v)
-flat_def     = $(or $(FLAT_DEF_$(1)),$(BUILD)/$(1)/route/final.def)
-flat_spef    = $(or $(FLAT_SPEF_$(1)_$(2)),$(wildcard $(BUILD)/signoff/$(1)/parasitics/$(flat_signoff_corner_$(2)).spef),$(BUILD)/$(1)/route/final.spef)
+flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(BUILD)/$(call flat_build,$(1))/route/final.v)
+flat_def     = $(or $(FLAT_DEF_$(1)),$(BUILD)/$(call flat_build,$(1))/route/final.def)
+flat_spef    = $(or $(FLAT_SPEF_$(1)_$(2)),$(wildcard $(BUILD)/signoff/$(call flat_build,$(1))/parasitics/$(flat_signoff_corner_$(2)).spef),$(BUILD)/$(call flat_build,$(1))/route/final.spef)
 flat_wires   = extracted
 FLAT_CLOCKS  ?= propagated
 endif
@@ -63,12 +67,12 @@ flat_estimates = $(if $(filter 1,$(FLAT_PLACED)),$(foreach level,$(FLAT_LEVELS),
 
 flat-timing: $(flat_estimates)
 	@mkdir -p $(FLAT_DIR)
-	@status=0; for file in $(sort $(flat_inputs)); do test -f $$file || { echo "missing input: $$file"; status=1; }; done; \
+	@status=0; for file in $(sort $(flat_inputs) $(foreach mode,$(FLAT_MODES),$(call flat_sdc,$(mode)))); do test -f $$file || { echo "missing input: $$file"; status=1; }; done; \
 	test $$status -eq 0 || exit 1; \
-	echo "flat timing with $(FLAT_CLOCKS) clocks, wires by level $(FLAT_WIRES)$(if $(filter 1,$(FLAT_PLACED)), (placed layouts by FLAT_PLACED=1))"; \
+	echo "flat timing of $(FLAT_TOP)$(if $(FLAT_BUILD_$(FLAT_TOP)), revision $(FLAT_BUILD_$(FLAT_TOP))) with $(FLAT_CLOCKS) clocks, wires by level $(FLAT_WIRES)$(if $(filter 1,$(FLAT_PLACED)), (placed layouts by FLAT_PLACED=1))"; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  rm -f $(FLAT_DIR)/$(mode)_$(corner).rpt; \
-	  $(call flat_run,$(mode),$(corner),constraints/$(FLAT_TOP)_$(mode).sdc,$(FLAT_DIR)/$(mode)_$(corner).rpt) || status=1; \
+	  $(call flat_run,$(mode),$(corner),$(call flat_sdc,$(mode)),$(FLAT_DIR)/$(mode)_$(corner).rpt) || status=1; \
 	  if test -f $(FLAT_DIR)/$(mode)_$(corner).rpt; then \
 	    grep -h "^unannotated\|^spef\|^worst\|^hop\|^latency\|^problem\|^verdict" $(FLAT_DIR)/$(mode)_$(corner).rpt | sed 's/^/$(mode) $(corner): /'; \
 	    grep -qx "verdict PASS" $(FLAT_DIR)/$(mode)_$(corner).rpt || status=1; \
