@@ -24,13 +24,20 @@
 #   make trim-selftest    the post-route clock trim's check must fail on a planted bad step
 #   make ci               all of the above for every level, in build order
 #   make                  hand-off views of every level (GDS, LEF, Liberty, netlist, SPEF)
-#   make signoff          every level to GDS, a whole sign-off run of each, flat timing and the
-#                         target checks; fails if any of them fails
+#   make signoff          both revisions: every level to GDS, a whole sign-off run of each level and
+#                         of the FEC revision, flat timing and target checks of each revision, the
+#                         revision's partition hashes, slack, equivalence, scan flush and self-tests;
+#                         fails if any of them fails (SIGNOFF_FLAGS="--record --release" for a release)
 #   make eco              FEC revision of the routed top (flow/eco.tcl), checked against the base:
 #                         build/detector_eco/route/final.gds
 #   make eco-selftest     the revision's stage and budget check must fail on each planted fault
 #   make timing-detector_eco   the revision timed as sign-off times it, port paths in OpenSTA
-#   make equiv-detector_eco, flush-detector_eco   equivalence and scan flush of the revision
+#   make slack-detector_eco    negative slack of the revision must stand in signoff/pending
+#   make verify-detector_eco   equivalence and scan flush of the revision, each with its self-test
+#   make eco-partitions   the revision names the base's partition files, and its GDS holds them
+#                         unchanged (SHA-256 and cell comparison); eco-partitions-selftest
+#   make flat-timing-detector_eco, targets-detector_eco   flat timing and targets of the revision
+#   make handoff-detector_eco  hand-off views of the revision: build/detector_eco/handoff/
 #   make clean-LEVEL
 #
 # Each stage keeps a sum of its inputs beside its results and runs again only when that
@@ -298,6 +305,8 @@ feeder_PROBE   := clk stat_dropped smp_valid
 # $(1): level, $(2): folder
 handoff_libs = $(foreach corner,$(CORNERS),$(2)/$(1)_$(corner).lib)
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(2)/$(1)_$(mode).sdc)
+# $(1): timing folder
+handoff_resolved = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(1)/$(mode)_$(corner).sdc))
 
 # $(1): level, $(2): hand-off folder, $(3): routed database, $(4): files to list
 define handoff_manifest
@@ -321,25 +330,33 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 $(foreach level,$(LEVELS),$(eval handoff-$(level): $(BUILD)/$(level)/handoff/manifest.sha256))
 
 # The top or a revision of it. $(1): routed database (ROUTED_DB), with the DEF and GDS
-# beside it, $(2): hand-off folder (WORK_DIR), $(3): the targets that make them.
+# beside it, $(2): hand-off folder (WORK_DIR), $(3): the targets that make them, $(4): the
+# func mode's SDC, from which the timing views are written; the shift mode's is the base's.
+# $(5): the folder of its timing stage, whose resolved SDCs (each port delay against its
+# reference pin, one file a mode and corner, without the sign-off helper) join the folder as
+# detector_MODE_CORNER.sdc.
 define top_handoff
-$(2)/inputs.sum: $(3) $$(foreach block,$$(detector_BLOCKS),views-$$(block)) FORCE
-	$$(call stamp,$(1) flow/setup.tcl flow/handoff.tcl scripts/check_handoff.py $$(call handoff_sdcs,detector,constraints) \
+$(2)/inputs.sum: $(3) $$(foreach block,$$(detector_BLOCKS),views-$$(block)) $(5)/timing.rpt FORCE
+	$$(call stamp,$(1) flow/setup.tcl flow/handoff.tcl scripts/check_handoff.py $(4) constraints/detector_shift.sdc \
+	  $$(call handoff_resolved,$(5)) \
 	  $$(foreach block,$$(detector_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef $$(call handoff_libs,$$(block),$(BUILD)/$$(block)/views)),$(CORNERS))
 
 $(2)/manifest.sha256: $(2)/inputs.sum
 	@echo "hand-off views of the top from $(1)"
 	@rm -f $$@
 	@mkdir -p $(2)/session
-	@$$(foreach corner,$(CORNERS),$$(detector_FLOW) WORK_DIR=$(2) ROUTED_DB=$(1) CORNER=$$(corner) CORNER_LIBS="$$($$(corner)_LIBS)" \
+	@$$(foreach corner,$(CORNERS),$$(detector_FLOW) SDC=$(4) WORK_DIR=$(2) ROUTED_DB=$(1) CORNER=$$(corner) CORNER_LIBS="$$($$(corner)_LIBS)" \
 	  BLOCK_LIBS="$$(foreach block,$$(detector_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_$$(corner).lib)" \
 	  $$(PNR_RUN) flow/handoff.tcl > $(2)/session/handoff_$$(corner).log 2>&1 || { tail -20 $(2)/session/handoff_$$(corner).log; exit 1; };)
-	@cp $$(call handoff_sdcs,detector,constraints) $(2)/
-	$$(call handoff_manifest,detector,$(2),$(1),$(2)/detector.lef $$(call handoff_libs,detector,$(2)) $(2)/detector.spef $(2)/detector.v $$(call handoff_sdcs,detector,$(2)) $$(dir $(1))final.gds)
+	@cp $(4) $(2)/detector_func.sdc
+	@cp constraints/detector_shift.sdc $(2)/detector_shift.sdc
+	@$$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(CORNERS),cp $(5)/$$(mode)_$$(corner).sdc $(2)/detector_$$(mode)_$$(corner).sdc;))
+	$$(call handoff_manifest,detector,$(2),$(1),$(2)/detector.lef $$(call handoff_libs,detector,$(2)) $(2)/detector.spef $(2)/detector.v $$(call handoff_sdcs,detector,$(2)) \
+	  $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(CORNERS),$(2)/detector_$$(mode)_$$(corner).sdc)) $$(dir $(1))final.gds)
 	$$(call handoff_check,detector,$(2),$(2)/detector.lef,$$(dir $(1))final.def,$(2))
 endef
 
-$(eval $(call top_handoff,$(BUILD)/detector/route/final.odb,$(BUILD)/detector/handoff,gds-detector))
+$(eval $(call top_handoff,$(BUILD)/detector/route/final.odb,$(BUILD)/detector/handoff,gds-detector,constraints/detector_func.sdc,$(BUILD)/detector/timing))
 
 # $(1): partition, $(2): hand-off folder
 define partition_handoff
@@ -444,6 +461,8 @@ ECO_SETTINGS := eco/settings.json
 ECO_PORTS    := apr_* ext_*
 ECO_CORNERS  := slow fast
 ECO_SELFTEST := $(BUILD)/eco_selftest
+# The second picture: the north-east corner, from the extrinsic registers to the new pins.
+ECO_IMAGE_AREA := 560 300 712.422 446.85
 
 # The revision as a level of its own for equivalence and scan flush (tools/equiv.mk).
 detector_eco_TOP    := $(detector_TOP)
@@ -506,6 +525,9 @@ $(ECO_DIR)/route/final.def: $(ECO_DIR)/route/inputs.sum
 	@rm -f $@
 	@$(call eco_edit,$(ECO_SETTINGS),$(@D)) || { tail -5 $(@D)/eco.log; exit 1; }
 	@sed -n '/^pins:/p;/^hold buffers:/p;/^cells:/p;/^clock network: cells/p;/^fill:/p' $(@D)/eco.rpt
+	@BLOCK_LEFS="$(foreach block,$(detector_BLOCKS),$(BUILD)/$(block)/views/$(block).lef)" DEF=$@ \
+	IMAGE=$(@D)/detector_eco.png AREA="$(ECO_IMAGE_AREA)" AREA_IMAGE=$(@D)/detector_eco_north_east.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/image.tcl > $(@D)/image.log 2>&1
 
 # CHECKS AGAINST THE BASE
 $(ECO_DIR)/timing/signoff_rc.spef: $(ECO_DIR)/route/final.def
@@ -589,6 +611,78 @@ eco-selftest: $(ECO_DIR)/route/inputs.sum
 	  echo "eco self-test ext_330: the budget check passed"; exit 1; fi
 	@echo "eco self-test ext_330: $$(tail -1 $(ECO_SELFTEST)/ext_330/check.log), $$(sed -n 2p $(ECO_SELFTEST)/ext_330/check.log | sed 's/^ *//')"
 
+# EQUIVALENCE AND SCAN FLUSH OF THE REVISION (tools/equiv.mk)
+.PHONY: verify-detector_eco
+verify-detector_eco: equiv-detector_eco equiv-detector_eco-selftest flush-detector_eco flush-detector_eco-selftest
+
+# SLACK AGAINST THE PENDING LIST
+.PHONY: slack-detector_eco
+slack-detector_eco: $(ECO_DIR)/timing/timing.rpt
+	@$(PYTHON) scripts/check_slack.py --level detector_eco --report $< --pending signoff/pending
+
+# FLAT TIMING AND TARGETS OF THE REVISION
+# tools/flat.mk with the revision's top (netlist, DEF and sign-off SPEF) and its func SDC, the
+# partitions being the base's; reports in build/flat_eco/.
+ECO_FLAT := FLAT_DIR=$(BUILD)/flat_eco FLAT_BUILD_detector=detector_eco FLAT_SDC_func=$(ECO_SDC)
+.PHONY: flat-timing-detector_eco targets-detector_eco
+flat-timing-detector_eco: $(ECO_SDC)
+	@$(MAKE) --no-print-directory $(ECO_FLAT) flat-timing
+
+targets-detector_eco:
+	@$(MAKE) --no-print-directory $(ECO_FLAT) targets
+
+# PORT SLACKS OF BOTH REVISIONS
+# The base timed at its 330 ps budgets (constraints/detector_func.sdc) and the revision at 405 ps,
+# each from its own OpenRCX SPEF in OpenSTA sessions; build/detector_eco/record/ports.rpt.
+.PHONY: eco-ports
+eco-ports: $(ECO_DIR)/record/ports.rpt
+
+$(ECO_DIR)/record/ports.rpt: $(ECO_DIR)/timing/timing.rpt $(BUILD)/detector/timing/timing.rpt scripts/eco_port_table.py
+	@mkdir -p $(@D)
+	@$(foreach corner,$(ECO_CORNERS),$(detector_FLOW) DEF=$(BUILD)/detector/route/final.def SPEF=$(BUILD)/detector/timing/signoff_rc.spef \
+	  SDC=constraints/detector_func.sdc CORNER=$(corner) CORNER_LIBS="$($(corner)_LIBS)" BLOCK_LIBS="$(call eco_block_libs,$(corner))" \
+	  PORTS="$(ECO_PORTS)" OUT=$(@D)/base_ports_$(corner).tsv openroad -no_splash -no_init -threads $(THREADS) -exit scripts/port_timing.tcl \
+	  > $(@D)/base_ports_$(corner).log 2>&1 || { tail -5 $(@D)/base_ports_$(corner).log; exit 1; };)
+	@$(PYTHON) scripts/eco_port_table.py --base-slow $(@D)/base_ports_slow.tsv --base-fast $(@D)/base_ports_fast.tsv \
+	  --revision-slow $(ECO_DIR)/timing/ports_slow.tsv --revision-fast $(ECO_DIR)/timing/ports_fast.tsv > $@.new
+	@mv $@.new $@
+	@cat $@
+
+# PARTITIONS OF THE REVISION
+# The revision's sign-off configuration must name the base's partition files with the same
+# content, and the partitions' cells inside both top GDS files must equal the partitions' own
+# GDS. The self-test plants a configuration that names another GDS for the engine, and a top
+# GDS whose engine cell has one rectangle more; each must fail with its own line.
+ECO_PARTITIONS = $(PYTHON) scripts/check_eco_partitions.py --build $(BUILD) --base signoff/detector.toml --partitions $(detector_BLOCKS)
+.PHONY: eco-partitions eco-partitions-selftest
+eco-partitions: $(ECO_DIR)/route/final.gds
+	@$(ECO_PARTITIONS) --revision signoff/detector_eco.toml --base-gds $(BUILD)/detector/route/final.gds \
+	  --revision-gds $(ECO_DIR)/route/final.gds > $(ECO_DIR)/partitions.rpt; status=$$?; cat $(ECO_DIR)/partitions.rpt; exit $$status
+
+eco-partitions-selftest: $(ECO_DIR)/route/final.gds
+	@mkdir -p $(ECO_SELFTEST)/partitions
+	@$(PYTHON) tests/cases/eco/plant_partition.py config signoff/detector_eco.toml $(ECO_SELFTEST)/partitions/config.toml
+	@$(PYTHON) tests/cases/eco/plant_partition.py gds $(BUILD)/engine/route/final.gds detector $(ECO_SELFTEST)/partitions/engine_plus.gds
+	@if $(ECO_PARTITIONS) --revision $(ECO_SELFTEST)/partitions/config.toml --base-gds $(BUILD)/detector/route/final.gds \
+	  --revision-gds $(ECO_DIR)/route/final.gds > $(ECO_SELFTEST)/partitions/config.log; then \
+	  echo "eco-partitions self-test: a configuration naming another GDS passed"; exit 1; fi
+	@grep "^FAIL engine gds: " $(ECO_SELFTEST)/partitions/config.log \
+	  || { echo "eco-partitions self-test: the planted configuration failed, but not on the engine's GDS"; exit 1; }
+	@if $(PYTHON) scripts/check_eco_partitions.py --build $(BUILD) --base signoff/detector.toml --revision signoff/detector_eco.toml \
+	  --partitions engine --base-gds $(BUILD)/detector/route/final.gds --revision-gds $(ECO_SELFTEST)/partitions/engine_plus.gds \
+	  > $(ECO_SELFTEST)/partitions/gds.log; then \
+	  echo "eco-partitions self-test: an engine cell with an added rectangle passed"; exit 1; fi
+	@grep "^FAIL engine in the revision GDS: differs" $(ECO_SELFTEST)/partitions/gds.log \
+	  || { echo "eco-partitions self-test: the planted GDS failed, but not on the engine's cell"; exit 1; }
+	@echo "eco-partitions self-test: both planted faults caught"
+
+# HAND-OFF VIEWS OF THE REVISION
+# As the base's, from the revision's routed database and its func SDC; the partitions' views
+# are the base's (make eco-partitions shows them unchanged).
+.PHONY: handoff-detector_eco
+handoff-detector_eco: $(ECO_DIR)/handoff/manifest.sha256 $(foreach block,$(detector_BLOCKS),handoff-$(block))
+$(eval $(call top_handoff,$(ECO_DIR)/route/final.odb,$(ECO_DIR)/handoff,eco,$(ECO_SDC),$(ECO_DIR)/timing))
+
 # IR FEED POINTS
 # The partitions' IR runs are fed at the top's M7 crossings, listed in committed files that
 # must match the layouts just built.
@@ -604,13 +698,18 @@ ir-sources-check: gds-detector
 # target fails if any level's verdict is not SIGNOFF PASS. --record writes the figures of
 # every level to runs/signoff.csv.
 SIGNOFF_FLAGS    ?= --record
-signoff_threads   = $(if $(filter detector,$(1)),10,6)
+SIGNOFF_LEVELS   := $(LEVELS) detector_eco
+signoff_threads   = $(if $(filter detector%,$(1)),10,6)
 signoff_after_engine   :=
 signoff_after_feeder   := signoff-run-engine
 signoff_after_detector := signoff-run-engine signoff-run-feeder
 signoff_needs_engine   := gds-engine views-engine
 signoff_needs_feeder   := gds-feeder views-feeder
 signoff_needs_detector := gds-detector ir-sources-check
+# The FEC revision is made from the base's routed top while the base's run goes, and its own
+# run starts once the base's has ended, since each takes up to 36 GB.
+signoff_after_detector_eco := signoff-run-detector
+signoff_needs_detector_eco := eco timing-detector_eco
 
 define signoff_run
 .PHONY: signoff-run-$(1)
@@ -622,15 +721,20 @@ signoff-run-$(1): $$(signoff_needs_$(1)) | $$(signoff_after_$(1))
 	  > $(BUILD)/signoff_$(1).log 2>&1 || true
 	@echo "$$$$(tail -n 1 $(BUILD)/signoff_$(1).log) ($$$$(tail -n 1 $(BUILD)/signoff_$(1).time))"
 endef
-$(foreach level,$(LEVELS),$(eval $(call signoff_run,$(level))))
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_run,$(level))))
 
+# Both revisions: the base's levels and the FEC revision of the top, then for each its flat
+# timing and target checks, and for the revision the partitions' hashes, equivalence, scan
+# flush and the slack check.
 signoff:
-	@rm -f $(foreach level,$(LEVELS),$(BUILD)/signoff_$(level).log)
-	@status=0; $(MAKE) -O -j 3 all $(foreach level,$(LEVELS),signoff-run-$(level)) || status=1; \
-	for level in $(LEVELS); do \
+	@rm -f $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff_$(level).log)
+	@status=0; $(MAKE) -O -j 3 all handoff-detector_eco $(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level)) || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
 	  grep -qx "SIGNOFF PASS .*\|SIGNOFF PASS" $(BUILD)/signoff_$$level.log 2>/dev/null \
 	    || { echo "$$level: no SIGNOFF PASS"; status=1; }; done; \
 	$(MAKE) flat-timing targets targets-selftest || status=1; \
+	$(MAKE) flat-timing-detector_eco targets-detector_eco eco-partitions slack-detector_eco || status=1; \
+	$(MAKE) -O -j 2 verify-detector_eco eco-selftest || status=1; \
 	exit $$status
 
 # CI
@@ -641,5 +745,6 @@ ci:
 	$(MAKE) -O -j 3 $(foreach level,$(LEVELS),signoff-$(level))
 	$(MAKE) -O -j 2 flow-feeder flow-engine
 	$(MAKE) flow-detector ir-sources-check trim-selftest
-	$(MAKE) -O -j 3 $(foreach level,$(LEVELS),verify-$(level))
+	$(MAKE) eco slack-detector_eco eco-partitions
+	$(MAKE) -O -j 3 $(foreach level,$(LEVELS) detector_eco,verify-$(level)) eco-selftest eco-partitions-selftest
 	$(MAKE) flat-timing-selftest
