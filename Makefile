@@ -525,9 +525,15 @@ $(ECO_DIR)/route/final.def: $(ECO_DIR)/route/inputs.sum
 	@rm -f $@
 	@$(call eco_edit,$(ECO_SETTINGS),$(@D)) || { tail -5 $(@D)/eco.log; exit 1; }
 	@sed -n '/^pins:/p;/^hold buffers:/p;/^cells:/p;/^clock network: cells/p;/^fill:/p' $(@D)/eco.rpt
-	@BLOCK_LEFS="$(foreach block,$(detector_BLOCKS),$(BUILD)/$(block)/views/$(block).lef)" DEF=$@ \
-	IMAGE=$(@D)/detector_eco.png AREA="$(ECO_IMAGE_AREA)" AREA_IMAGE=$(@D)/detector_eco_north_east.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/image.tcl > $(@D)/image.log 2>&1
+	@$(eco_image)
+
+# Pictures of the revision, the whole top and its north-east corner.
+eco_image = BLOCK_LEFS="$(foreach block,$(detector_BLOCKS),$(BUILD)/$(block)/views/$(block).lef)" DEF=$(ECO_DIR)/route/final.def \
+  IMAGE=$(ECO_DIR)/route/detector_eco.png AREA="$(ECO_IMAGE_AREA)" AREA_IMAGE=$(ECO_DIR)/route/detector_eco_north_east.png \
+  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(ECO_DIR)/route/image.log 2>&1
+.PHONY: image-detector_eco
+image-detector_eco: $(ECO_DIR)/route/final.def
+	@$(eco_image)
 
 # CHECKS AGAINST THE BASE
 $(ECO_DIR)/timing/signoff_rc.spef: $(ECO_DIR)/route/final.def

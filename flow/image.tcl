@@ -8,5 +8,5 @@ save_image -width 1600 $::env(IMAGE)
 
 # A second picture of one area, given as AREA="x0 y0 x1 y1" in microns.
 if {[info exists ::env(AREA)] && [info exists ::env(AREA_IMAGE)]} {
-  save_image -area $::env(AREA) -width 1600 $::env(AREA_IMAGE)
+  save_image -area $::env(AREA) -width 800 $::env(AREA_IMAGE)
 }
