@@ -424,7 +424,28 @@ equivalence, scan flush, ``eco-selftest``   EQUIVALENT, 12 chains passed, all fi
 Port figures are the OpenSTA sessions of ``timing-detector_eco``. No FEC-side port
 is under 10 ps of hold at FF on this base, and six inputs lost 0.5 to 1.1 ps of
 hold with no cell of their own changed. Sign-off's ``frozen``, ``placement`` and
-``routing`` were run on cdb57cd only.
+``routing`` passed on this base in the revision's whole runs (below).
+
+Whole sign-off run and hand-off
+-------------------------------
+
+The revision of d18fba5 went through sign-off's whole run (``signoff/detector_eco.toml``,
+run record: FEC revision, whole sign-off run). [frozen] passed all seven items against
+the base's routed DEF (0 changes to clock tree, logic, ports and outline, and none to
+pins and pin order outside the 198 ``ext_*`` pins), with ``cells_added`` 10 and
+``cells_moved`` 263, so the goal ``eco_cells`` read 273 against its 532. The first run
+failed only ``levels``, because the partitions' GDS files had been merged again after
+their own whole runs and each merge wrote a new time stamp; the merge now writes none,
+and the partitions' runs were repeated on the files that the revision uses.
+
+``make eco-partitions`` shows that the revision's configuration names the same
+partition files as the base's, with the same SHA-256, and that the partitions' cells in
+both top GDS files are identical to the partitions' own GDS, so the base's whole runs of
+the partitions stand for the revision. ``make flat-timing-detector_eco`` times the
+revision flat with the base's partitions, and ``make handoff-detector_eco`` writes its
+hand-off views from its own SDC. ``make signoff`` builds and signs off both revisions,
+and CI runs the stage after the top's route with the slack check, equivalence, scan
+flush and the self-tests.
 
 Open questions and risks
 ------------------------
@@ -433,13 +454,11 @@ Open questions and risks
   edge" as a stretch within that half. The whole half is estimated at about
   -55 ps in sign-off's terms, which only a new pipeline register or a moved
   extrinsic bank would close.
-* On cdb57cd, 14 a-priori inputs stay under 10 ps of hold at FF (worst
-  +5.38 ps), within sign-off's limit but under the aim. On d18fba5 none does. A
-  slower size or Vt of one hold buffer on each would lift them without a count,
-  but the plan names no such change, so it would need its own review.
+* The a-priori inputs keep +10.24 ps of setup at SS in the revision (sign-off), the
+  low end of the stage's 10 to 15 ps aim, and +12.81 ps of hold at FF. Flat timing,
+  which takes the port budgets' reference register over every level, reads the same
+  input 4 ps lower (+6.25 ps).
 * The stage finds everything by query and holds no coordinate of a cell. It ran
   on the layouts of cdb57cd and d18fba5 with the same settings.
-* Sign-off's ``frozen``, ``placement`` and ``routing`` ran on the revision of
-  cdb57cd only, and no whole sign-off run of the revision has been made.
-* The revision has no hand-off views yet (``top_handoff`` takes the base's SDC),
-  and ``make signoff`` does not yet build or run it.
+* The revision's whole run was made on the working build, not yet from a clean
+  checkout with the base's in one ``make signoff``.

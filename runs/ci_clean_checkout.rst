@@ -65,3 +65,21 @@ self-test. Lines from it::
       in_hold 0.669586 ps under the margin
     flat timing self-test: the planted hop failure, the missing SPEF and the SPEF of
       another netlist were caught
+
+The run of 72a23a9 (the FEC revision's stage in CI after the top's route, with its
+slack check, partition hashes, equivalence, scan flush and self-tests) exited 0 in
+3,965 s (66 minutes), on a machine shared with the partitions' whole runs and the
+FEC revision's whole run. It rebuilt every layout of the working build byte for byte:
+final DEF of the top dc090115..., of the FEC revision f2861c44..., of the engine
+1547e4dc... and of the feeder 2ac543d8..., and, with the GDS merge writing no time
+stamps, the same GDS files too (engine 18751108..., feeder f5d0f9fe..., top
+4e9e341b..., FEC revision 1100ff53...). Lines from it::
+
+    cells: 10 added, 263 moved (273 of 26625, 1.03%, limit 532), 30 resized, 119 removed
+    clock network: cells and sinks unchanged, 0 of 314 clock wires moved by the router
+    pass detector_eco setup func/slow: worst slack +10.25 ps
+    ECO PARTITIONS PASS: the revision uses the base's partition files and layouts unchanged
+    equiv: detector: exit 0, EQUIVALENT, 2 s
+    flush: all 12 chains passed
+    eco self-test count: eco: 3512 cells added and moved planned, over the limit of 532
+    eco-partitions self-test: both planted faults caught
