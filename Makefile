@@ -730,8 +730,8 @@ endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_run,$(level))))
 
 # Both revisions: the base's levels and the FEC revision of the top, then for each its flat
-# timing and target checks, and for the revision the partitions' hashes, equivalence, scan
-# flush and the slack check.
+# timing and target checks, and for the revision the partitions' hashes, the slack check,
+# the port table against the base, equivalence, scan flush and the self-tests.
 signoff:
 	@rm -f $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff_$(level).log)
 	@status=0; $(MAKE) -O -j 3 all handoff-detector_eco $(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level)) || status=1; \
@@ -739,8 +739,8 @@ signoff:
 	  grep -qx "SIGNOFF PASS .*\|SIGNOFF PASS" $(BUILD)/signoff_$$level.log 2>/dev/null \
 	    || { echo "$$level: no SIGNOFF PASS"; status=1; }; done; \
 	$(MAKE) flat-timing targets targets-selftest || status=1; \
-	$(MAKE) flat-timing-detector_eco targets-detector_eco eco-partitions slack-detector_eco || status=1; \
-	$(MAKE) -O -j 2 verify-detector_eco eco-selftest || status=1; \
+	$(MAKE) flat-timing-detector_eco targets-detector_eco eco-partitions slack-detector_eco eco-ports || status=1; \
+	$(MAKE) -O -j 2 verify-detector_eco eco-selftest eco-partitions-selftest || status=1; \
 	exit $$status
 
 # CI
