@@ -149,11 +149,14 @@ on M8 and M9 only. The figures in this section come from these sources:
        DEF a02b7b30...), and the partitions' whole runs on their layouts of
        f7e0bdb
    * - ECO settings
-     - ``eco/settings.json`` and ``eco/detector_func.sdc.patch``. No routed
-       database of the FEC revision was read.
+     - ``eco/settings.json`` and ``eco/detector_func.sdc.patch``
+   * - FEC revision
+     - ``build/detector_eco/`` made by ``make eco`` from that layout (DEF
+       SHA-256 f2861c44...), its stage report, hand-off folder and whole runs
+       (run record: FEC revision, whole sign-off run)
 
-The current layout has not been through a whole sign-off run yet, so the IR
-figures below are those of cdb57cd.
+The IR figures below are those of the whole runs on the layout of d18fba5: the
+base's end-to-end run of 48a547c, and the FEC revision's run on the working build.
 
 Signal pins
 ~~~~~~~~~~~
@@ -235,8 +238,10 @@ In the south group of the top's own pins, ``ring_clk`` is at x 73.980,
 ``test_mode`` at 170.892 um. The north edge has no pins.
 
 The FEC revision moves only the 198 ``ext_*`` pins. The figures below are those
-of the ECO settings, as the ECO stage places the pins, and were not measured on a
-layout:
+of the ECO settings, as the ECO stage places the pins; the stage's report on the
+routed revision of d18fba5 gives the same stretch and pitch, with 17 pins moved by
+up to 5 M5 tracks to clear the straps, and the revision's hand-off LEF holds the same
+720 pins as its DEF:
 
 .. list-table::
    :header-rows: 1
@@ -291,25 +296,24 @@ partition's M6 straps, every 10.8 um in x and 5.4 um in y, at the points that
 ``scripts/ir_sources.py`` writes into ``signoff/engine.sources.toml`` (engine 3,
 the sparsest of the four) and ``signoff/feeder.sources.toml``.
 
-============ ======================= ================================= =======
-level        run                     drop                              limit
-============ ======================= ================================= =======
-detector     sign-off, cdb57cd       VDD 1.37% (8.60 mV), VSS 1.44%    1.5%
-                                     (9.04 mV), at 315.7 mW
-engine       sign-off, f7e0bdb       VDD 1.05% (6.59 mV), VSS 1.04%    1.5%
-feeder       sign-off, f7e0bdb       VDD 0.57%, VSS 0.59% (3.69 mV)    1.5%
-============ ======================= ================================= =======
+============ ========================= ================================= =======
+level        run                       drop                              limit
+============ ========================= ================================= =======
+detector     end-to-end run, 48a547c   VDD 1.36%, VSS 1.43%, at 316.2 mW 1.5%
+detector,    whole run, working build  VDD 1.36%, VSS 1.43%, at 316.5 mW 1.5%
+FEC revision
+engine       end-to-end run, 48a547c   VDD 1.02%, VSS 1.04%              1.5%
+feeder       end-to-end run, 48a547c   VDD 0.57%, VSS 0.59%              1.5%
+============ ========================= ================================= =======
 
-From the M7 straps to a cell in an engine the drop is at most 1.37 + 1.05 =
-2.42% on VDD and 1.44 + 1.04 = 2.48% on VSS, against the 3% per rail of the
-requirements. This holds only if the chip grid keeps every M7 strap at the
+From the M7 straps to a cell in an engine the drop is at most 1.36 + 1.02 =
+2.38% on VDD and 1.43 + 1.04 = 2.47% on VSS in the base, against the 3% per rail
+of the requirements. This holds only if the chip grid keeps every M7 strap at the
 supply over its whole length, so the chip's M8 straps must cross the block
 densely and join every M7 strap they cross. The chip grid's own drop down to
 the M7 straps is not in these figures.
-The engine's run was fed at the crossings of the cdb57cd layout. The feed points
-were regenerated at d18fba5 for the partitions' new places, which moved them
-0.19 um east in the engine's coordinates, and the engine's run was not
-repeated.
+The partitions' runs are fed at the crossings of the layout of d18fba5, which the
+FEC revision keeps (it changes no strap).
 
 Clocks
 ~~~~~~
@@ -368,9 +372,10 @@ because the spine banks of engines 1 to 3 are clocked 55, 80 and 105 ps late
 itself at each corner. On the layout of cdb57cd it took ``g_engine[0].u_bank.out_data[254]`` at
 SS, ``u_ext_merge.ext_llr[150]`` at TT and ``u_ext_merge.hold_0[2][24]`` at FF,
 with mean ``clk`` arrivals of 433.64 ps (SS), 331.96 ps (TT) and 274.43 ps
-(FF). The FEC revision moves no register and no clock cell (FEC revision ECO,
-Cell changes), so these figures are meant to hold for it. They have not been
-measured on a routed revision.
+(FF). On the layout of d18fba5 the whole runs read mean ``clk`` arrivals of
+438.15 ps (SS), 334.42 ps (TT) and 275.48 ps (FF) in the base, and 438.19, 334.44
+and 275.49 ps in the FEC revision, which moves no register and no clock cell (FEC
+revision ECO, Clock network).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -521,12 +526,21 @@ Hand-off views
        SDC of each mode, ``manifest.sha256`` over these and the GDS, and
        ``check.rpt``. Partition: netlist, SPEF and SDCs beside the views of
        ``build/LEVEL/views/``
-   * - ``make timing-detector``
-     - ``build/detector/timing/``
+   * - ``make handoff-detector_eco``
+     - ``build/detector_eco/handoff/``
+     - the FEC revision's top, as for the base, from its routed database and its
+       own func SDC (the base's with ``eco/detector_func.sdc.patch``); the
+       partitions' views are the base's (``make eco-partitions`` shows them
+       unchanged)
+   * - ``make timing-detector``, ``make timing-detector_eco``
+     - ``build/detector/timing/``, ``build/detector_eco/timing/``
      - resolved SDC of each mode and corner (``func_slow.sdc`` and so on) and
-       the SPEF it was timed with
+       the SPEF it was timed with; the top's hand-off folder holds copies as
+       ``detector_MODE_CORNER.sdc``
 
-The SDCs of the hand-off folder are the committed ones. They source
+The mode SDCs of the hand-off folder (``detector_func.sdc``,
+``detector_shift.sdc``) are the committed ones, the FEC revision's func SDC being
+the patched copy. They source
 ``/opt/signoff/sdc.tcl`` and call ``at_mean_arrival``, which finds the reference
 register only in a session that holds the block's clock tree and parasitics
 with ``clock_tree_built`` set, so the chip needs resolved SDCs. ``make
@@ -541,10 +555,7 @@ these files serve flat timing at the chip, with the block's netlist and SPEF.
 
 Open items:
 
-* The resolved SDCs are not in the hand-off folder or its manifest.
-* No make target writes hand-off views of the FEC revision, and it has no routed
-  database yet. Its SDC is the base's with the ECO's patch applied, in its own
-  build folder (``build/detector_eco/``).
-* The IR figures and sign-off's reference registers are those of the layout of
-  cdb57cd until the current layout's whole run is read.
+* The resolved SDCs in the hand-off folders were written from the layout tool's
+  sessions; only the base's slow-corner file was read back in OpenSTA as above.
+* Sign-off's reference registers named above are those of the layout of cdb57cd.
 * The chip grid's share of the drop is not set.

@@ -280,3 +280,13 @@ partitions).
      - n/a
      - 0
      - SIGNOFF PASS engine, feeder, detector; 3.13 h, 40.1 GiB
+   * - `eco_revision <eco_revision.rst>`__ (FEC revision of d18fba5, working build)
+     - detector (FEC revision)
+     - ECO stage, whole sign-off
+     - 26,516 placed; 273 added and moved (limit 532)
+     - +10.24 (flat +6.25)
+     - 0
+     - +7.17 (flat +7.20, FF)
+     - n/a
+     - 0
+     - SIGNOFF PASS detector_eco, 30 passed (first run failed levels: time-stamped GDS); 7,796 s, 39.7 GiB

@@ -11,40 +11,52 @@ partitions.
 
 ![detector after routing](runs/images/detector_routed.png)
 
-**Status: every level signed off, base revision.** One `make signoff` from a
-clean checkout of 48a547c rebuilt every level to GDS and gave SIGNOFF PASS at each
-(engine 27 checks, feeder 27, detector 28), and flat timing, the target checks and
-their self-test passed ([record](runs/signoff_end_to_end.rst)). It took 3.13 h, and
-its process tree peaked at 40.1 GiB. The partitions' layouts are those of f7e0bdb.
-The top's layout changed at 5e41f30 and d18fba5: channels of 9.990 um (every earlier
-layout had 10.038 um, over the limit, passed by a check that allowed a site's width)
-and spine banks of engines 1 to 3 clocked 55, 80 and 105 ps late
-([record](runs/top_channel_offsets.rst)). The FEC ECO revision has its plan, its
-review and a scripted stage, but no whole sign-off run yet ([ECO plan](doc/eco.rst)).
+**Status: both revisions pass sign-off at every level (the base end to end from a clean checkout, the FEC revision on the working build); release 1.0 not cut.**
 
-Figures name their run. Whole-run, flat-timing and target figures come from the
-end-to-end run of 48a547c. Commits after it change docs, records and the ECO
-revision's own files, and no input of the base's stages. Figures that rest on the
-SRAMs' single-corner timing views (the partitions' timing, and through their views the
+- Base revision: one `make signoff` from a clean checkout of 48a547c rebuilt every
+  level to GDS and gave SIGNOFF PASS at each (engine 27 checks, feeder 27, detector
+  28), and flat timing, the target checks and their self-test passed
+  ([record](runs/signoff_end_to_end.rst)). It took 3.13 h, and its process tree peaked
+  at 40.1 GiB. The partitions' layouts are those of f7e0bdb, the top's those of
+  d18fba5 (channels of 9.990 um, spine banks of engines 1 to 3 clocked 55, 80 and
+  105 ps late, [record](runs/top_channel_offsets.rst)).
+- FEC revision (extrinsic bus on the north edge, FEC-side budgets 405 ps): made by
+  `make eco` on the base's routed top, adding and moving 273 of its 26,625 standard
+  cells (1.03%, limit 2% = 532) with the clock tree, logic, ports and outline
+  unchanged by sign-off's [frozen] check. Its whole sign-off run on the working build gave SIGNOFF PASS detector_eco
+  (30 checks, 7,796 s, 39.7 GiB in its largest process), after the partitions'
+  whole runs were repeated on the GDS files that it uses
+  ([record](runs/eco_revision.rst), [ECO note](doc/eco.rst)).
+- Release 1.0 needs one `make signoff` from a clean checkout that builds and signs
+  off both revisions, with `--release`; about 5.3 h, and it has not been run.
+
+Figures name their run. Base whole-run, flat-timing and target figures come from the
+end-to-end run of 48a547c; FEC revision figures from the runs on the working build
+named in its record, at fe3c4a7 (layouts made by the flow of 8b28aea). Since 48a547c the base's stages have one changed
+input: the GDS merge writes no time stamps (8b28aea), which leaves every layout as it
+was and makes each GDS file the same on every rebuild. Figures that rest on the SRAMs'
+single-corner timing views (the partitions' timing, and through their views the
 top's) or on the macro power of the requirements (power and IR drop) are estimates.
 
 ## Targets and results
 
 | target | required | measured | where |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | whole runs: engine +23.7 ps setup, +12.3 ps hold, feeder +17.3 / +11.6 ps, top +23.6 / +7.2 ps (estimates, SRAM views); flat timing (sign-off SPEFs of every level) +17.06 ps setup at SS, +7.20 ps hold at FF, spine hops feeder to bank +32.7 ps or more, bank to engine +86.8 ps or more (SS), hold on both hops +82.1 ps or more (FF) | [end to end](runs/signoff_end_to_end.rst) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | base whole runs: engine +23.7 ps setup, +12.3 ps hold, feeder +17.3 / +11.6 ps, top +23.6 / +7.2 ps (estimates, SRAM views); flat timing (sign-off SPEFs of every level) +17.06 ps setup at SS, +7.20 ps hold at FF, spine hops feeder to bank +32.7 ps or more, bank to engine +86.8 ps or more (SS), hold on both hops +82.1 ps or more (FF). FEC revision: top +10.24 ps setup at SS (a-priori input `apr_llr[51]`), +7.17 ps hold at FF (sign-off); flat +6.25 ps setup at SS, +7.20 ps hold at FF | [end to end](runs/signoff_end_to_end.rst), [FEC revision](runs/eco_revision.rst) |
+| FEC-side port budgets | 330 ps (base), 405 ps (FEC revision) | worst port slack at SS / FF: base a-priori inputs +29.11 / +20.64 ps, extrinsic outputs +177.83 / +62.33 ps; FEC revision +10.24 / +12.81 ps and +130.44 / +66.65 ps (`make eco-ports`) | [FEC revision](runs/eco_revision.rst) |
+| ECO after netlist freeze | at most 2% of the top's instances added or moved, clock tree frozen, equivalent to the base RTL | 10 added, 263 moved: 273 of 26,625 (1.03%, limit 532), sign-off goal `eco_cells` passes; [frozen] clock tree, logic, ports, outline, pins and pin order: 0 changes outside the 198 `ext_*` pins; routed netlist EQUIVALENT to the base RTL and 12 scan chains flushed (working build and CI) | [FEC revision](runs/eco_revision.rst) |
 | throughput | 7 symbols per cycle | 7.000 | bench run `workload` |
 | latency, sample to extrinsic | at most 900 cycles | 834 (worst, on the launch timeout) | bench run `workload` |
 | utilization of the partitions | 66% | feeder 65.99%, engine 65.96% (routed) | [routing](runs/routing_first.rst) |
-| SLVT share per level | at most 35% | routed: feeder 20.1%, engine 19.3%, top 26.3% (`make targets`, end-to-end run) | [end to end](runs/signoff_end_to_end.rst) |
+| SLVT share per level | at most 35% | routed: feeder 20.1%, engine 19.3%, top 26.3% (`make targets`, end-to-end run); FEC revision passes `make targets-detector_eco` | [end to end](runs/signoff_end_to_end.rst) |
 | channels between partitions | at most 10 um | 9.990 um, 4 channels, from 5e41f30 (10.038 um on every earlier layout, passed by a check that allowed a site's width) | [record](runs/top_channel_offsets.rst) |
-| outlines | block 1.6:1, feeder 1:2, engine 1:1.5 | 712.4 x 446.9 um (1.59:1), 141.6 x 281.1 um (1:1.98), 129.1 x 192.5 um (1:1.49) | [floorplan](doc/floorplan.rst) |
-| size | about 320,000 instances | 296,866 synthesized cells (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 26,625 | [runs](runs/index.rst) |
-| clock skew and clock-pin slew | sign-off limits | every level passes (top: 16 of 16 items); insertion across levels passes `make targets` | [end to end](runs/signoff_end_to_end.rst) |
-| router DRC, sign-off DRC and LVS | clean | every level passes; DRC on the deck's sample windows (top 648 of 3,240), LVS traces metal to the cells' pins (the kit has no LVS deck); 0 router markers | [end to end](runs/signoff_end_to_end.rst) |
-| static IR drop | at most 3% per rail (1.5% per level) | estimates (macro power of the requirements): top VDD 1.36%, VSS 1.43%; engine 1.02% / 1.04% and feeder 0.57% / 0.59%, fed at the top's M7 crossings; top plus partition per rail: VDD 2.38% (engine) and 1.93% (feeder), VSS 2.47% and 2.02% | [end to end](runs/signoff_end_to_end.rst) |
-| equivalence of the last netlist with the RTL | proved | proved for the routed netlist of every level | `make verify-LEVEL`, sign-off `equiv` |
-| scan | full scan, chains flushed | two chains per partition and two at the top; every chain flushed | `make verify-LEVEL` |
+| outlines | block 1.6:1, feeder 1:2, engine 1:1.5 | 712.4 x 446.9 um (1.59:1), 141.6 x 281.1 um (1:1.98), 129.1 x 192.5 um (1:1.49), both revisions | [floorplan](doc/floorplan.rst) |
+| size | about 320,000 instances | 296,866 synthesized cells (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 26,625 (FEC revision 26,516) | [runs](runs/index.rst) |
+| clock skew and clock-pin slew | sign-off limits | every level passes (top: 16 of 16 items, both revisions); insertion across levels passes `make targets` | [end to end](runs/signoff_end_to_end.rst) |
+| router DRC, sign-off DRC and LVS | clean | every level passes, both revisions; DRC on the deck's sample windows, LVS traces metal to the cells' pins (the kit has no LVS deck); 0 router markers | [end to end](runs/signoff_end_to_end.rst) |
+| static IR drop | at most 3% per rail (1.5% per level) | estimates (macro power of the requirements): top VDD 1.36%, VSS 1.43%; engine 1.02% / 1.04% and feeder 0.57% / 0.59%, fed at the top's M7 crossings; top plus partition per rail: VDD 2.38% (engine) and 1.93% (feeder), VSS 2.47% and 2.02%; FEC revision top VDD 1.36%, VSS 1.43% at 316.5 mW | [end to end](runs/signoff_end_to_end.rst) |
+| equivalence of the last netlist with the RTL | proved | proved for the routed netlist of every level and of the FEC revision | `make verify-LEVEL`, `make verify-detector_eco`, sign-off `equiv` |
+| scan | full scan, chains flushed | two chains per partition and two at the top; every chain flushed, both revisions | `make verify-LEVEL` |
 | coverage | 90% of lines and branches | passes at every level (sign-off `coverage`, in CI) | `make ci` |
 
 ## What is closed and what is open
@@ -57,30 +69,34 @@ floorplan, power grid, scan, placement, clock trees, routing and GDS of every le
 the top's clock trunk with its bank offsets and the post-route clock trim with its
 self-test, equivalence and scan flush of every routed netlist, the partitions' IR
 runs fed at the top's M7 crossings, timing as sign-off times it in the flow
-(`make timing-LEVEL`), hand-off views of every level (`make handoff`), and one
-end-to-end `make signoff` with SIGNOFF PASS at every level.
+(`make timing-LEVEL`), hand-off views of every level and of the FEC revision, one
+end-to-end `make signoff` with SIGNOFF PASS at every level of the base, and the FEC
+revision's plan, review, scripted stage with its self-test, flat timing, targets and
+partition hashes. The FEC revision's whole run gave SIGNOFF PASS (30 checks) on the working build.
 
 Open:
-- The FEC ECO revision: plan, review and stage written (`make eco`,
-  `make eco-selftest`, `signoff/detector_eco.toml`). On the signed-off base it adds
-  and moves 273 cells (1.03%, limit 532) with the clock unchanged, and with its
-  hold-buffer removal fixed every FEC-side port meets its floors by the flow's
-  timing as sign-off times it (a-priori inputs +10.2 ps setup at SS, +12.8 ps hold at
-  FF at worst). Its
-  whole sign-off, flat timing, hand-off views and place in `make signoff` and CI are
-  not done ([ECO](doc/eco.rst)).
-- Release 1.0 has not been cut.
+- Release 1.0 has not been cut: the one `make signoff` from a clean checkout that
+  builds and signs off both revisions (with `--release`) has not been run.
+  `make signoff` now does both; the base's part ran end to end from 48a547c, the FEC
+  revision's only on the working build.
+- The FEC revision's whole run was made on the working build, not yet in one
+  `make signoff` from a clean checkout with the base's.
 - The flow's timer reads output ports 17 to 57 ps worse than sign-off, whose timer
   takes the other reference edge on outputs ([record](runs/flow_timing_alignment.rst)).
 - The clock-tree stage's absolute arrivals are 16 to 24 ps pessimistic (46 ps on the
   north risers); offsets hold within 8 ps ([record](runs/top_clock_estimate.rst)).
 - The clock trim's VT swap now takes over a thousand cells, since its 25 ps margin
   dates from the flow's own extraction.
-- Hold on the a-priori inputs stays the top's thinnest hold (+7.2 ps at FF).
+- The top's thinnest hold is the ring's input `ring_in_data[14]` at +7.2 ps (FF, both
+  revisions); the a-priori inputs keep +20.6 ps in the base and +12.8 ps in the FEC
+  revision, which removed hold buffers there.
+- In the FEC revision the a-priori inputs keep +10.24 ps of setup at SS (sign-off),
+  the low end of the 10 to 15 ps aim.
 - The feeder is about twice the planned 40,000 instances.
 - Nine mutant survivors cannot be seen at any output, and one only through an RTL
   assertion ([record](runs/mutants_second.rst)).
-- CI took 55 minutes on a machine shared with the end-to-end run (42 before).
+- CI took 66 minutes for 72a23a9 on a machine shared with whole sign-off runs
+  ([record](runs/ci_clean_checkout.rst)).
 
 ## RTL freeze
 
@@ -100,16 +116,26 @@ function checks (design, bench, coverage, mutants), the four-state reset
 check, every level through routing and GDS with the floorplan check, sign-off's
 early checks and a check that every negative slack stands in
 `signoff/pending`, a check that the committed IR feed points match the built
-layouts, the self-test of the top's post-route clock trim, the equivalence and scan
-flush of every routed netlist, and the flat-timing self-test. Each of the project's own checks has a self-test that
-must fail on a planted fault.
+layouts, the self-test of the top's post-route clock trim, the FEC revision's stage
+on the routed top with its slack check and partition hashes, the equivalence and
+scan flush of every routed netlist and of the FEC revision, the ECO stage's and the
+partition check's self-tests, and the flat-timing self-test. Each of the project's
+own checks has a self-test that must fail on a planted fault.
 
-`make` builds the hand-off views: GDS, netlist, SPEF and DEF of every level in
-`build/LEVEL/route/`, and `make handoff` collects in `build/LEVEL/handoff/` the
-top's LEF and SS/TT/FF timing views, the partitions' views, the SDC of each mode and
-a manifest of SHA-256 sums, with a check of the LEF pins and the views. `make signoff`
-builds every level and runs a whole sign-off of each, flat timing across the
-hierarchy and the target checks. Other targets are listed at the top of the
+Hand-off views, by revision:
+
+| view | base | FEC revision |
+|---|---|---|
+| GDS, DEF, netlist, routed database | `make gds-detector`: `build/detector/route/` | `make eco`: `build/detector_eco/route/` |
+| top's abstract LEF, Liberty at SS, TT and FF (one session a corner, no `set_driving_cell`), SPEF, netlist, SDC of each mode, resolved SDC of each mode and corner, manifest of SHA-256 sums and its check | `make handoff-detector`: `build/detector/handoff/` | `make handoff-detector_eco`: `build/detector_eco/handoff/` |
+| partitions' GDS, LEF, Liberty, SPEF, netlist and SDCs | `make handoff-feeder handoff-engine`: `build/LEVEL/handoff/`, with the views of `build/LEVEL/views/` | the base's, shown unchanged by `make eco-partitions` |
+
+`make` builds the base's views of every level (`make handoff` collects them);
+`make handoff-detector_eco` adds the FEC revision's. `make signoff` builds both
+revisions, runs a whole sign-off of every level and of the FEC revision, then flat
+timing and the target checks of each revision, the FEC revision's partition hashes,
+slack check, equivalence, scan flush and self-tests; `SIGNOFF_FLAGS="--record
+--release"` makes it a release run. Other targets are listed at the top of the
 `Makefile`; stages rerun only when the content of their inputs changes.
 
 The project needs the installed sign-off command `signoff`, which is the
@@ -124,7 +150,9 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
   schedule, memories, clocks and floorplan.
 - [Interface](doc/interface.rst): ports, streams, register ring, registers and
   resets.
-- [Integration notes](doc/integration.rst): partition ports and wrappers.
+- [Integration notes](doc/integration.rst): pins, budgets, supplies, clock, resets
+  and scan of both revisions, and the hand-off views.
+- [FEC revision ECO](doc/eco.rst): the ECO's plan and stage.
 - [Design review](doc/design_review.rst), [constraints](doc/constraints.rst),
   [floorplan](doc/floorplan.rst).
 - [Runs](runs/index.rst): the run table and a record of each run that decided
