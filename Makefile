@@ -27,7 +27,9 @@
 #   make signoff          both revisions: every level to GDS, a whole sign-off run of each level and
 #                         of the FEC revision, flat timing and target checks of each revision, the
 #                         revision's partition hashes, slack, equivalence, scan flush and self-tests;
-#                         fails if any of them fails (SIGNOFF_FLAGS="--record --release" for a release)
+#                         fails if any of them fails. SIGNOFF_FLAGS=--record (the default) writes
+#                         runs/signoff.csv; SIGNOFF_FLAGS=--release is a release run, which compares
+#                         the figures with that record, so the two go in separate runs
 #   make eco              FEC revision of the routed top (flow/eco.tcl), checked against the base:
 #                         build/detector_eco/route/final.gds
 #   make eco-selftest     the revision's stage and budget check must fail on each planted fault

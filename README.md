@@ -134,8 +134,10 @@ Hand-off views, by revision:
 `make handoff-detector_eco` adds the FEC revision's. `make signoff` builds both
 revisions, runs a whole sign-off of every level and of the FEC revision, then flat
 timing and the target checks of each revision, the FEC revision's partition hashes,
-slack check, equivalence, scan flush and self-tests; `SIGNOFF_FLAGS="--record
---release"` makes it a release run. Other targets are listed at the top of the
+slack check, equivalence, scan flush and self-tests. By default
+(`SIGNOFF_FLAGS=--record`) each run writes its figures to `runs/signoff.csv`;
+`SIGNOFF_FLAGS=--release` makes it a release run, which holds every figure to that
+record instead (sign-off refuses both flags in one run). Other targets are listed at the top of the
 `Makefile`; stages rerun only when the content of their inputs changes.
 
 The project needs the installed sign-off command `signoff`, which is the
