@@ -66,7 +66,8 @@
       "+test=taps +seed=6",
       "+test=over_rate +seed=7",
       "+test=restart +seed=8",
-      "+test=ring_rule +seed=9"
+      "+test=ring_rule +seed=9",
+      "+test=span_edges +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

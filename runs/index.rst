@@ -100,6 +100,16 @@ partitions).
      - n/a
      - n/a
      - 11 survivors: 1 caught by a new run, 1 by an RTL assertion, 9 unseen
+   * - `mutants_third <mutants_third.rst>`__
+     - engine, feeder
+     - bench mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9 survivors: 2 caught by a new run, 1 equivalent, 6 unseen with legal input
    * - `routing_first <routing_first.rst>`__
      - engine
      - routed, GDS

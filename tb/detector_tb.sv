@@ -200,6 +200,7 @@ module detector_tb;
   tap_set_t stimulus_set = RESET_TAP_SET;
   int       noise = 24;
   int       wild_samples = 0;         // per mille of samples drawn at random
+  bit       edge_samples = 1'b0;      // random post-run words, zero samples beside span edges
   int       stimulus_previous_x = 0;
   int       stimulus_previous_y = 0;
   int       apr_ontime_policy = 1000;   // per mille of due words driven on time
@@ -241,6 +242,16 @@ module detector_tb;
           value[u] = chance(500) ? -128 : 127;
         word[32*i + 8*u +: 8] = 8'(value[u]);
       end
+    end
+
+    // Zero samples carry no symbol, so in the first word of the stream and the last word of each
+    // sub-block the LLRs follow the metrics that a pre-run or post-run brings in.
+    if (edge_samples) begin
+      if (word_data.size() % 28 == 27 || word_data.size() == 0)
+        word = '0;
+      else if (word_data.size() % 28 < 2)
+        for (int i = 0; i < 8; i++)
+          word[32*i +: 32] = random_word();
     end
     return word;
   endfunction
@@ -1671,6 +1682,75 @@ module detector_tb;
     check_counters();
   endtask
 
+  // Post-cursor taps of at least 8 in size, so that a pre-run or post-run moves the metrics
+  function automatic tap_set_t post_cursor_taps();
+    tap_set_t set;
+    set = random_taps(1'b0);
+    set.xi = 8'(random_range(8, 20) * (chance(500) ? 1 : -1));
+    set.xq = 8'(random_range(8, 20) * (chance(500) ? 1 : -1));
+    set.yi = 8'(random_range(8, 20) * (chance(500) ? 1 : -1));
+    set.yq = 8'(random_range(8, 20) * (chance(500) ? 1 : -1));
+    return set;
+  endfunction
+
+  // Spans without a pre-run or a post-run, while the frame buffer holds words of other spans
+  // in those regions. With the reset taps the trellis state has no effect on the metrics, so
+  // both parts run on post-cursor taps.
+  task automatic test_span_edges();
+    tap_set_t set;
+    int first_span;
+    int lead;
+    int target;
+    bit no_post_seen[SLOTS];
+
+    // every region written, the pre-run of slot 0 by words 26 and 27 of sub-block 15
+    set = post_cursor_taps();
+    write_taps(set);
+    commit_taps();
+    stimulus_set = set;
+    set_apr_enable(1'b1);
+    wild_samples = 1000;
+    push_full_rate(28 * 16 + 2);
+    wait_idle();
+    wild_samples = 0;
+
+    // after a core reset, sub-block 0 becomes ready about half a frame after the phase of
+    // slot 0, so that it launches from the pending state
+    core_reset(64);
+    set = post_cursor_taps();
+    write_taps(set);
+    commit_taps();
+    stimulus_set = set;
+    set_apr_enable(1'b1);
+    @(posedge clk);
+    target = cycle + 27 + 128;
+    lead = ((8 - (target - reset_rise_cycle - 4)) % 16 + 16) % 16;
+    first_span = spans.size();
+
+    // each sub-block in a burst of its own, its post-run words arriving after the deadline
+    edge_samples = 1'b1;
+    push_idle(lead);
+    for (int j = 0; j < SLOTS; j++) begin
+      push_valid(28);
+      push_idle(130);
+    end
+    wait_idle();
+    edge_samples = 1'b0;
+
+    for (int k = 0; k < SLOTS; k++)
+      no_post_seen[k] = 1'b0;
+    for (int i = first_span; i < spans.size(); i++)
+      if (!spans[i].has_post)
+        no_post_seen[spans[i].slot] = 1'b1;
+    for (int k = 0; k < SLOTS; k++)
+      if (!no_post_seen[k])
+        fail($sformatf("bench stimulus: no span without post-run in slot %0d", k));
+    if (first_span >= spans.size() || spans[first_span].sub_block != 0 || spans[first_span].has_pre
+        || ready_cycle_of.size() == 0 || spans[first_span].launch == ready_cycle_of[0])
+      fail("bench stimulus: sub-block 0 after the reset did not wait for its phase");
+    check_counters();
+  endtask
+
   // The ring master breaks the one-request rule: packets for other nodes keep arriving while
   // this node's reply waits, and more requests for this node arrive before its reply has left.
   task automatic test_ring_rule();
@@ -1770,6 +1850,7 @@ module detector_tb;
       "over_rate": test_over_rate();
       "restart":   test_restart();
       "ring_rule": test_ring_rule();
+      "span_edges": test_span_edges();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();

@@ -63,7 +63,7 @@ top's) or on the macro power of the requirements (power and IR drop) are estimat
 
 Closed: the specification and interface (with the ring's outcome when a master
 breaks the one-request rule), the review table, the bit-exact model, the RTL of every
-level (frozen), the self-checking testbench (nine runs), coverage and mutants at
+level (frozen), the self-checking testbench (ten runs), coverage and mutants at
 every level, the four-state reset check, gate-level simulation, synthesis,
 floorplan, power grid, scan, placement, clock trees, routing and GDS of every level,
 the top's clock trunk with its bank offsets and the post-route clock trim with its
