@@ -699,8 +699,9 @@ ir-sources-check: gds-detector
 	$(PYTHON) scripts/ir_sources.py --top $(BUILD)/detector/route/final.def --check signoff/feeder.sources.toml $(BUILD)/feeder/route/final.def
 
 # SIGN-OFF
-# The partitions' whole runs go while the top is still being built, one after the other; the
-# top's own run, which takes up to 36 GB, starts once both have ended. Each run's log, its
+# The partitions' whole runs go side by side while the top is still being built (together
+# about 36 GB of the machine); the top's own run, which takes up to 44 GB, starts once both
+# have ended. Each run's log, its
 # wall time and the peak memory of its largest process are kept beside it, and a failing
 # level does not stop the next one. Flat timing and the target checks follow, and the
 # target fails if any level's verdict is not SIGNOFF PASS. --record writes the figures of
@@ -709,13 +710,13 @@ SIGNOFF_FLAGS    ?= --record
 SIGNOFF_LEVELS   := $(LEVELS) detector_eco
 signoff_threads   = $(if $(filter detector%,$(1)),10,6)
 signoff_after_engine   :=
-signoff_after_feeder   := signoff-run-engine
+signoff_after_feeder   :=
 signoff_after_detector := signoff-run-engine signoff-run-feeder
 signoff_needs_engine   := gds-engine views-engine
 signoff_needs_feeder   := gds-feeder views-feeder
 signoff_needs_detector := gds-detector ir-sources-check
 # The FEC revision is made from the base's routed top while the base's run goes, and its own
-# run starts once the base's has ended, since each takes up to 36 GB.
+# run starts once the base's has ended, since each takes up to 44 GB.
 signoff_after_detector_eco := signoff-run-detector
 signoff_needs_detector_eco := eco timing-detector_eco
 

@@ -300,3 +300,13 @@ partitions).
      - n/a
      - 0
      - SIGNOFF PASS detector_eco, 30 passed (first run failed levels: time-stamped GDS); 7,796 s, 39.7 GiB
+   * - `release_1_0 <release_1_0.rst>`__ (clean checkout of ac77040, ``--release``)
+     - all, both revisions
+     - make signoff: builds, whole runs, flat timing, targets, FEC revision checks
+     - 26,625 placed (top), 26,516 (FEC revision)
+     - +23.6 and +10.24 (flat +17.06 and +6.25)
+     - 0
+     - +7.2 (flat +7.20, FF), both revisions
+     - n/a
+     - 0
+     - SIGNOFF PASS engine, feeder, detector, detector_eco; 4.55 h, 43.7 GiB

@@ -11,50 +11,54 @@ partitions.
 
 ![detector after routing](runs/images/detector_routed.png)
 
-**Status: both revisions pass sign-off at every level (the base end to end from a clean checkout, the FEC revision on the working build); release 1.0 not cut.**
+**Status: release 1.0 (commit ac77040): both revisions pass sign-off at every level, in one `make signoff` with `--release` from a clean checkout.**
 
-- Base revision: one `make signoff` from a clean checkout of 48a547c rebuilt every
-  level to GDS and gave SIGNOFF PASS at each (engine 27 checks, feeder 27, detector
-  28), and flat timing, the target checks and their self-test passed
-  ([record](runs/signoff_end_to_end.rst)). It took 3.13 h, and its process tree peaked
-  at 40.1 GiB. The partitions' layouts are those of f7e0bdb, the top's those of
+- Release run: a clean clone of ac77040 with an empty build folder, `make signoff
+  SIGNOFF_FLAGS=--release signoff_after_feeder=`, built both revisions to GDS and
+  gave SIGNOFF PASS engine (29 checks, 1,218 s), feeder (29, 1,678 s), detector (30,
+  7,072 s) and detector_eco (31, 6,770 s), every figure equal to
+  `runs/signoff.csv` by sign-off's record check; flat timing and the target checks of
+  both revisions, the revision's partition hashes, slack, port table, equivalence,
+  scan flush and every self-test passed, and it exited 0 after
+  4.55 h ([record](runs/release_1_0.rst)).
+- Base revision: the partitions' layouts are those of f7e0bdb, the top's those of
   d18fba5 (channels of 9.990 um, spine banks of engines 1 to 3 clocked 55, 80 and
   105 ps late, [record](runs/top_channel_offsets.rst)).
 - FEC revision (extrinsic bus on the north edge, FEC-side budgets 405 ps): made by
   `make eco` on the base's routed top, adding and moving 273 of its 26,625 standard
   cells (1.03%, limit 2% = 532) with the clock tree, logic, ports and outline
-  unchanged by sign-off's [frozen] check. Its whole sign-off run on the working build gave SIGNOFF PASS detector_eco
-  (30 checks, 7,796 s, 39.7 GiB in its largest process), after the partitions'
-  whole runs were repeated on the GDS files that it uses
-  ([record](runs/eco_revision.rst), [ECO note](doc/eco.rst)).
-- Release 1.0 needs one `make signoff` from a clean checkout that builds and signs
-  off both revisions, with `--release`; about 5.3 h, and it has not been run.
+  unchanged by sign-off's [frozen] check ([record](runs/eco_revision.rst),
+  [ECO note](doc/eco.rst)).
+- After the release: the bench run `span_edges` (commit 8e505cc), which catches two
+  of the feeder's mutant survivors ([record](runs/mutants_third.rst)). With it,
+  sign-off's bench, coverage and mutant checks passed at every level (`--only`, as CI
+  runs them); it has not been through a whole run (gate-level simulation). The
+  partitions' whole runs now go side by side by default, as in the release run.
 
-Figures name their run. Base whole-run, flat-timing and target figures come from the
-end-to-end run of 48a547c; FEC revision figures from the runs on the working build
-named in its record, at fe3c4a7 (layouts made by the flow of 8b28aea). Since 48a547c the base's stages have one changed
-input: the GDS merge writes no time stamps (8b28aea), which leaves every layout as it
-was and makes each GDS file the same on every rebuild. Figures that rest on the SRAMs'
-single-corner timing views (the partitions' timing, and through their views the
-top's) or on the macro power of the requirements (power and IR drop) are estimates.
+Figures name their run. Whole-run, flat-timing and target figures of both revisions
+come from the release run of ac77040, whose layouts are byte for byte those of the
+earlier runs on the working build and of the end-to-end run of 48a547c (same SHA-256
+of every final DEF and GDS). Figures that rest on the SRAMs' single-corner timing
+views (the partitions' timing, and through their views the top's) or on the macro
+power of the requirements (power and IR drop) are estimates.
 
 ## Targets and results
 
 | target | required | measured | where |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | base whole runs: engine +23.7 ps setup, +12.3 ps hold, feeder +17.3 / +11.6 ps, top +23.6 / +7.2 ps (estimates, SRAM views); flat timing (sign-off SPEFs of every level) +17.06 ps setup at SS, +7.20 ps hold at FF, spine hops feeder to bank +32.7 ps or more, bank to engine +86.8 ps or more (SS), hold on both hops +82.1 ps or more (FF). FEC revision: top +10.24 ps setup at SS (a-priori input `apr_llr[51]`), +7.17 ps hold at FF (sign-off); flat +6.25 ps setup at SS, +7.20 ps hold at FF | [end to end](runs/signoff_end_to_end.rst), [FEC revision](runs/eco_revision.rst) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | base whole runs: engine +23.7 ps setup, +12.3 ps hold, feeder +17.3 / +11.6 ps, top +23.6 / +7.2 ps (estimates, SRAM views); flat timing (sign-off SPEFs of every level) +17.06 ps setup at SS, +7.20 ps hold at FF, spine hops feeder to bank +32.7 ps or more, bank to engine +86.8 ps or more (SS), hold on both hops +82.1 ps or more (FF). FEC revision: top +10.24 ps setup at SS (a-priori input `apr_llr[51]`), +7.17 ps hold at FF (sign-off); flat +6.25 ps setup at SS, +7.20 ps hold at FF | [release](runs/release_1_0.rst), [FEC revision](runs/eco_revision.rst) |
 | FEC-side port budgets | 330 ps (base), 405 ps (FEC revision) | worst port slack at SS / FF: base a-priori inputs +29.11 / +20.64 ps, extrinsic outputs +177.83 / +62.33 ps; FEC revision +10.24 / +12.81 ps and +130.44 / +66.65 ps (`make eco-ports`) | [FEC revision](runs/eco_revision.rst) |
-| ECO after netlist freeze | at most 2% of the top's instances added or moved, clock tree frozen, equivalent to the base RTL | 10 added, 263 moved: 273 of 26,625 (1.03%, limit 532), sign-off goal `eco_cells` passes; [frozen] clock tree, logic, ports, outline, pins and pin order: 0 changes outside the 198 `ext_*` pins; routed netlist EQUIVALENT to the base RTL and 12 scan chains flushed (working build and CI) | [FEC revision](runs/eco_revision.rst) |
+| ECO after netlist freeze | at most 2% of the top's instances added or moved, clock tree frozen, equivalent to the base RTL | 10 added, 263 moved: 273 of 26,625 (1.03%, limit 532), sign-off goal `eco_cells` passes; [frozen] clock tree, logic, ports, outline, pins and pin order: 0 changes outside the 198 `ext_*` pins; routed netlist EQUIVALENT to the base RTL and 12 scan chains flushed (release run and CI) | [FEC revision](runs/eco_revision.rst) |
 | throughput | 7 symbols per cycle | 7.000 | bench run `workload` |
 | latency, sample to extrinsic | at most 900 cycles | 834 (worst, on the launch timeout) | bench run `workload` |
 | utilization of the partitions | 66% | feeder 65.99%, engine 65.96% (routed) | [routing](runs/routing_first.rst) |
-| SLVT share per level | at most 35% | routed: feeder 20.1%, engine 19.3%, top 26.3% (`make targets`, end-to-end run); FEC revision passes `make targets-detector_eco` | [end to end](runs/signoff_end_to_end.rst) |
+| SLVT share per level | at most 35% | routed: feeder 20.1%, engine 19.3%, top 26.3% (`make targets`, release run); FEC revision passes `make targets-detector_eco` | [release](runs/release_1_0.rst) |
 | channels between partitions | at most 10 um | 9.990 um, 4 channels, from 5e41f30 (10.038 um on every earlier layout, passed by a check that allowed a site's width) | [record](runs/top_channel_offsets.rst) |
 | outlines | block 1.6:1, feeder 1:2, engine 1:1.5 | 712.4 x 446.9 um (1.59:1), 141.6 x 281.1 um (1:1.98), 129.1 x 192.5 um (1:1.49), both revisions | [floorplan](doc/floorplan.rst) |
 | size | about 320,000 instances | 296,866 synthesized cells (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 26,625 (FEC revision 26,516) | [runs](runs/index.rst) |
-| clock skew and clock-pin slew | sign-off limits | every level passes (top: 16 of 16 items, both revisions); insertion across levels passes `make targets` | [end to end](runs/signoff_end_to_end.rst) |
-| router DRC, sign-off DRC and LVS | clean | every level passes, both revisions; DRC on the deck's sample windows, LVS traces metal to the cells' pins (the kit has no LVS deck); 0 router markers | [end to end](runs/signoff_end_to_end.rst) |
-| static IR drop | at most 3% per rail (1.5% per level) | estimates (macro power of the requirements): top VDD 1.36%, VSS 1.43%; engine 1.02% / 1.04% and feeder 0.57% / 0.59%, fed at the top's M7 crossings; top plus partition per rail: VDD 2.38% (engine) and 1.93% (feeder), VSS 2.47% and 2.02%; FEC revision top VDD 1.36%, VSS 1.43% at 316.5 mW | [end to end](runs/signoff_end_to_end.rst) |
+| clock skew and clock-pin slew | sign-off limits | every level passes (top: 16 of 16 items, both revisions); insertion across levels passes `make targets` | [release](runs/release_1_0.rst) |
+| router DRC, sign-off DRC and LVS | clean | every level passes, both revisions; DRC on the deck's sample windows, LVS traces metal to the cells' pins (the kit has no LVS deck); 0 router markers | [release](runs/release_1_0.rst) |
+| static IR drop | at most 3% per rail (1.5% per level) | estimates (macro power of the requirements): top VDD 1.36%, VSS 1.43%; engine 1.02% / 1.04% and feeder 0.57% / 0.59%, fed at the top's M7 crossings; top plus partition per rail: VDD 2.38% (engine) and 1.93% (feeder), VSS 2.47% and 2.02%; FEC revision top VDD 1.36%, VSS 1.43% at 316.5 mW | [release](runs/release_1_0.rst) |
 | equivalence of the last netlist with the RTL | proved | proved for the routed netlist of every level and of the FEC revision | `make verify-LEVEL`, `make verify-detector_eco`, sign-off `equiv` |
 | scan | full scan, chains flushed | two chains per partition and two at the top; every chain flushed, both revisions | `make verify-LEVEL` |
 | coverage | 90% of lines and branches | passes at every level (sign-off `coverage`, in CI) | `make ci` |
@@ -69,18 +73,22 @@ floorplan, power grid, scan, placement, clock trees, routing and GDS of every le
 the top's clock trunk with its bank offsets and the post-route clock trim with its
 self-test, equivalence and scan flush of every routed netlist, the partitions' IR
 runs fed at the top's M7 crossings, timing as sign-off times it in the flow
-(`make timing-LEVEL`), hand-off views of every level and of the FEC revision, one
-end-to-end `make signoff` with SIGNOFF PASS at every level of the base, and the FEC
+(`make timing-LEVEL`), hand-off views of every level and of the FEC revision, the FEC
 revision's plan, review, scripted stage with its self-test, flat timing, targets and
-partition hashes. The FEC revision's whole run gave SIGNOFF PASS (30 checks) on the working build.
+partition hashes, and release 1.0: one `make signoff` from a clean checkout of
+ac77040 with SIGNOFF PASS at every level of both revisions, each run with `--release`.
 
 Open:
-- Release 1.0 has not been cut: the one `make signoff` from a clean checkout that
-  builds and signs off both revisions (with `--release`) has not been run.
-  `make signoff` now does both; the base's part ran end to end from 48a547c, the FEC
-  revision's only on the working build.
-- The FEC revision's whole run was made on the working build, not yet in one
-  `make signoff` from a clean checkout with the base's.
+- A stream that has broken the rate rule can leave wrong extrinsic words in later
+  spans that are not dropped. In a scratch bench run, a burst of 800 to 1,200 words at
+  one a cycle, then 70 idle cycles and the highest legal rate, gave 9 to 49 wrong
+  words in spans after the burst. The launches then lag the stream, and the frame
+  buffer's reuse margin assumes a launch within 27 cycles of word 28j+29
+  (specification, Frame buffer). The interface says only that a breaking word drops
+  its own span; whether later spans must come out right, and how long the core takes
+  to recover, is not specified. No bench run covers it, and the cause has not been
+  confirmed in waveforms ([record](runs/mutants_third.rst), "Spans after a rate
+  violation").
 - The flow's timer reads output ports 17 to 57 ps worse than sign-off, whose timer
   takes the other reference edge on outputs ([record](runs/flow_timing_alignment.rst)).
 - The clock-tree stage's absolute arrivals are 16 to 24 ps pessimistic (46 ps on the
@@ -93,8 +101,12 @@ Open:
 - In the FEC revision the a-priori inputs keep +10.24 ps of setup at SS (sign-off),
   the low end of the 10 to 15 ps aim.
 - The feeder is about twice the planned 40,000 instances.
-- Nine mutant survivors cannot be seen at any output, and one only through an RTL
-  assertion ([record](runs/mutants_second.rst)).
+- Mutant survivors: of the 20 examined, 3 are now caught by bench runs added for
+  them, 1 is seen only through an RTL assertion, 2 are equivalent, 2 need an input
+  that the interface forbids (a core reset shorter than 64 cycles, a sample word
+  inside the reset wait), 1 needs scan chains, which the RTL does not have, and 11
+  change no output under legal use ([second](runs/mutants_second.rst) and
+  [third](runs/mutants_third.rst) records).
 - CI took 66 minutes for 72a23a9 on a machine shared with whole sign-off runs
   ([record](runs/ci_clean_checkout.rst)).
 
