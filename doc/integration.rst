@@ -60,7 +60,7 @@ spine_no_pre     in    2
 spine_no_post    in    2
 spine_drop       in    2
 spine_data       in    256    lane l in bits [128l +: 128]
-apr_valid        in    1      a-priori beat valid
+apr_valid        in    1      a-priori beat valid, high in every beat cycle
 apr_lane         in    1      lane of the beat
 apr_data         in    48     beat b carries symbols 2b (bits 23:0) and 2b+1
                               (bits 47:24) of the word
@@ -70,7 +70,7 @@ ext_thread       out   1
 ext_beat         out   2
 ext_first        out   1      the beat belongs to word 0 of its span
 ext_data         out   48     symbol 2b in bits 23:0, 2b+1 in 47:24
-stat_busy        out   2      lane l has a span in progress
+stat_busy        out   2      lane l has a span in progress, E + 2 to E + 705
 scan_en          in    1      scan shift enable
 scan_in          in    2      scan chain inputs
 scan_out         out   2      scan chain outputs
@@ -83,12 +83,22 @@ With F the cycle in which a span's ``spine_first`` is at the feeder's ports:
 
 * the top delays every spine signal by one register, so the engine sees step
   s in cycle F + 1 + 2s;
-* a-priori beat b of word m is at the engine's ports in cycle F + 30 + 16m + 4b
-  (zeros when the word is missing or a-priori input is disabled). The engine
-  places each beat by its own schedule, so the beat carries only its lane;
+* a-priori beat b of word m is at the engine's ports in cycle F + 30 + 16m + 4b.
+  The top drives ``apr_valid`` high in every beat cycle, with zeros when the
+  word is missing or a-priori input is disabled, and the engine takes a beat
+  cycle with ``apr_valid`` low as zeros. The engine places each beat by its
+  own schedule, so the beat carries only its lane;
 * extrinsic beat b of word m is at the engine's ports in cycle
   F + 257 + 16m + 4b, and the top presents the whole word at the block pins
-  two cycles after beat 3.
+  two cycles after beat 3. The span's last extrinsic beat is at E + 700, with
+  E = F + 1, and ``stat_busy[l]`` is high from E + 2 to E + 705 of each span
+  of lane l.
+
+The engine keeps no frame count, but its banks rely on a fixed phase for each
+thread. For all spans since the engine's reset, step 0 of lane l, thread h
+must arrive in a cycle E with E = c + 2l + h (mod 4) for one c, and the spans
+of one thread must be at least 512 cycles apart. The detector's phases
+(specification, Slots) meet this.
 
 Scan chains at the top pins: bits 1:0 are the feeder's, bits 2e+3:2e+2 engine
 e's, bit 10 the top's ``clk`` chain and bit 11 its ``ring_clk`` chain.
@@ -116,8 +126,8 @@ first to see it high, the top's logic leaves reset in cycle r + 2 (two
 synchronizer stages) and the partitions in cycle r + 4 (the top's register and
 the partition's own). The feeder's frame count is 0 in cycle r + 4. Because
 the pin is asynchronous, r itself can move by one cycle when the pin changes
-close to an edge. The sample source should wait 8 cycles after ``rst_n`` rises
-before it sends word 0.
+close to an edge, so the sample source must wait 8 cycles after ``rst_n``
+rises before it sends word 0 (interface, Samples).
 
 Block on the chip
 -----------------

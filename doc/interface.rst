@@ -56,11 +56,18 @@ Formats
 Samples
 ~~~~~~~
 
-A word is accepted in every cycle where ``smp_valid`` is high and the core is
-out of reset. There is no back-pressure. The rate rule of the specification
-(at most 28 valid words in any 32 cycles and at most 448 in any 512) is the
-sender's. A word that breaks it is counted but not used, its span is dropped,
-and STATUS.over_rate is set.
+A word is accepted in every cycle where ``smp_valid`` is high and the feeder is
+out of reset. If ``rst_n`` rises in cycle r (the first whose ending edge sees
+it high), the first word accepted is one on the pins in cycle r + 4, or r + 2
+in test mode, and earlier words are ignored. Because r can move by one cycle
+when the pin changes close to an edge, the source must wait 8 cycles after
+``rst_n`` rises before it sends word 0. The launch rule's t(n) is the cycle in
+which word n is on the pins with ``smp_valid`` high. There is no
+back-pressure.
+
+The rate rule of the specification (at most 28 valid words in any 32 cycles
+and at most 448 in any 512) is the sender's. A word that breaks it is counted
+but not used, its span is dropped, and STATUS.over_rate is set.
 
 Sub-block j is made of words 28j to 28j+27, counted from the end of the core
 reset. It runs in slot ``j mod 16``.
@@ -112,19 +119,27 @@ A request with a non-zero hop is forwarded with the hop decremented. One with
 hop 0 is taken by this node, which answers with a response packet (op 11, bit
 13 set for an error, bits 12:8 zero, the request's address) once the access
 is done. Responses and packets with op 00 are forwarded unchanged. Forwarded
-packets leave two ``ring_clk`` cycles after they arrive.
+packets leave two ``ring_clk`` cycles after they arrive. When the ring master
+keeps the one-request rule, the reply head leaves at most 8 ``ring_clk``
+cycles after the request's last word at the rated clocks, and at most 10 with
+both clocks at 10 ns.
 
 The access crosses to the ``clk`` domain by a four-phase handshake. A response
 carries an error, and the access is not made, when the core is in reset at
 the request or enters reset before the access is made, and when the address
 is not mapped. A core reset that comes after the access was made but before
 its acknowledge reaches the ring side can also turn the reply into an error;
-the register is reset in that case anyway. After a core reset the ring node
-takes a new request only once the handshake has returned to idle.
+the register is reset in that case anyway. A request whose last word arrives
+from 4 ``ring_clk`` cycles after ``rst_n`` falls until ``rst_n`` rises is
+answered with an error. Within 4 ``ring_clk`` cycles after either edge either
+reply can come, and a read that succeeds there returns the value from before
+or after the reset. After a core reset the ring node takes a new request only
+once the handshake has returned to idle.
 
 Write and error responses carry data 0. A write to ID is ignored. Addresses
 0x0A to 0x0F and 0x14 to 0xFF are not mapped. A request whose first word
-arrives in the last cycle of a ring reset is served.
+arrives in the first cycle in which ``ring_rst_n`` is sampled high, or later,
+is served; a packet whose first word arrives earlier is dropped whole.
 
 While a request is served, another request for this node is dropped without a
 reply, and its access is not made, if its first word arrives two or more cycles
@@ -153,7 +168,9 @@ address  name           access reset      function
 0x08     TAP_YI         RW     0x0000     bits 7:0 tap hI of Y (shadow)
 0x09     TAP_YQ         RW     0x0000     bits 7:0 tap hQ of Y (shadow)
 0x10     STATUS         R/W1C  0x0000     bit 0 over_rate, bit 1 span_dropped
-                                          (sticky); bits 15:8 engine lanes busy (R)
+                                          (sticky); bit 8 + g (R) feeder lane g
+                                          = 2e + l busy, from F + 4 to F + 707
+                                          of each span of that lane
 0x11     APR_MISSING    R/W    0x0000     due words not valid, saturating; any
                                           write clears
 0x12     APR_UNEXPECTED R/W    0x0000     valid words not due, saturating; any
@@ -162,10 +179,18 @@ address  name           access reset      function
                                           clears
 ======== ============== ====== ========== ==========================================
 
-The active set is what the feeder uses. A slot takes the active set at its
-launch, so a commit reaches each slot at its next launch, and no span ever
-runs on a mixed set. A register write and a counter increment in the same
-cycle: the write wins.
+The active set is what the feeder uses. A core reset sets it to the reset
+values of SCALE and TAP_*, with no COMMIT needed. The launch in cycle F uses
+the active set as it stands in cycle F - 11, so it takes a COMMIT whose access
+is made in cycle F - 12 or earlier, and a COMMIT made from F - 11 to F reaches
+only the slot's next launch. At the rated clocks every launch after the
+COMMIT's reply head has left takes the new set. No span ever runs on a mixed
+set. Each status bit and counter takes its event at most 3 cycles after it
+(the pin cycle of a flagged sample word or of a missing or unexpected a-priori
+word, or the launch F of a dropped span). A read returns the
+value in the cycle of its access, which lies between the arrival of the
+request's last word and the departure of its reply head. A register write and
+a counter increment in the same cycle: the write wins.
 
 Resets
 ------
@@ -184,12 +209,13 @@ Resets
      - the ring node and its side of the handshake
      - 5 ``ring_clk`` cycles
 
-Both resets assert and release synchronously to their own clock, two cycles
-after the pin. While the core is in reset no sample or a-priori word is
-accepted, ``apr_due`` and ``ext_valid`` are low, and ring requests are
-answered with an error. The first sample word accepted after the reset is
-word 0 of sub-block 0, which has no pre-run. Configuration returns to its
-reset values.
+The top's logic sees each reset assert and release synchronously to its own
+clock, two cycles after the pin, and the feeder and engines see the core reset
+two cycles later (Samples gives the first word accepted). While the core is in
+reset no sample or a-priori word is accepted, ``apr_due`` and ``ext_valid``
+are low, and ring requests are answered with an error. The first sample word
+accepted after the reset is word 0 of sub-block 0, which has no pre-run.
+Configuration, including the active set, returns to its reset values.
 
 A ring reset alone drops the packet in flight and leaves every ``clk``
 register, and the streams, as they are. A core reset alone leaves the ring
@@ -203,7 +229,8 @@ Outcomes where requests meet
 * A register write and a status event in the same cycle: the write wins.
 * An a-priori word and a due cycle of another slot cannot meet: due cycles are
   unique.
-* A commit and a launch in the same cycle: the launch takes the new set.
+* A commit and a launch: the launch in cycle F takes a COMMIT whose access is
+  made in cycle F - 12 or earlier.
 * A ring packet and a reply of this node meet only when the ring master breaks
   the one-request rule. Forwarded packets keep their two-cycle latency and the
   reply gives way. Once the access is done, the reply head leaves in the first

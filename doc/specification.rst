@@ -234,11 +234,14 @@ Latency
 ~~~~~~~
 
 The worst symbol at full rate is the last word of a sub-block. Its post-run
-follows within about 3 cycles, the launch waits at most 12 + 15 cycles after
-that, and extrinsic word 27 leaves at E + 270 + 432, so the word's latency is
-at most about 3 + 27 + 1 + 702 = 733 cycles. At the end of a stream the
-timeout bounds it at 128 + 15 + 1 + 702 = 846 cycles. The limit of 900 cycles
-holds for both.
+follows within 6 cycles (the four idle cycles can fall right after it), the
+launch waits at most 12 + 15 cycles after that, and extrinsic word 27 leaves
+at E + 270 + 432, so the word's latency is at most 6 + 27 + 1 + 702 = 736
+cycles. At the end of a stream the timeout bounds it at 128 + 15 + 1 + 702 =
+846 cycles. Under the rate rule, word 28j + m leaves at most
+t(28j+27) - t(28j+m) + 414 + 16m cycles after it arrives, so the limit of 900
+cycles holds for every word of a sub-block whose body words come at most 16
+cycles apart.
 
 Memories
 --------
