@@ -94,6 +94,9 @@ if {[dict exists $settings floorplan side_margin]} {
   }
   set core_width  [snap [expr {$row_width + $site_width - 1e-6}] $site_width]
   set core_height [snap [expr {$core_width * $aspect}] $row_height]
+} elseif {[dict exists $settings floorplan core_size]} {
+  # A partition's outline is fixed at RTL freeze, so a later RTL change keeps it.
+  lassign [setting floorplan core_size] core_width core_height
 } else {
   set utilization [setting floorplan utilization]
   set growth      [setting floorplan growth]
