@@ -67,7 +67,12 @@
       "+test=over_rate +seed=7",
       "+test=restart +seed=8",
       "+test=ring_rule +seed=9",
-      "+test=span_edges +seed=10"
+      "+test=span_edges +seed=10",
+      "+test=rate_lag +seed=11",
+      "+test=rate_flood +seed=12",
+      "+test=rate_flood_recover +seed=13",
+      "+test=rate_creep +seed=14",
+      "+test=rate_gap +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,7 +30,8 @@ cfg_scale        in    4      active branch-input scale
 cfg_taps         in    48     active taps: X0 7:0, XI 15:8, XQ 23:16, Y0 31:24,
                               YI 39:32, YQ 47:40
 stat_over_rate   out   1      one-cycle pulse for each flagged sample word
-stat_dropped     out   1      one-cycle pulse for each dropped span, at launch
+stat_dropped     out   1      one-cycle pulse for each dropped span or skipped
+                              sub-block, one cycle after its F
 spine_valid      out   8      lane g carries a span step
 spine_thread     out   8      thread of that step
 spine_first      out   8      the step is step 0 of its span

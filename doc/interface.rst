@@ -67,7 +67,10 @@ back-pressure.
 
 The rate rule of the specification (at most 28 valid words in any 32 cycles
 and at most 448 in any 512) is the sender's. A word that breaks it is counted
-but not used, its span is dropped, and STATUS.over_rate is set.
+but not used, its span is dropped, and STATUS.over_rate is set. Later spans can
+then be dropped or sub-blocks skipped (specification, Rate rule and dropped
+spans). Once no word is flagged from word n on, every sub-block that starts
+at word n + 421 or later is exact again.
 
 Sub-block j is made of words 28j to 28j+27, counted from the end of the core
 reset. It runs in slot ``j mod 16``.
@@ -98,8 +101,9 @@ Extrinsic words
 
 Extrinsic word m of a span leaves with ``ext_valid`` in cycle
 ``F + 271 + 16m``, with ``ext_slot`` and ``ext_first``. Every launched span
-sends all 28 words, a dropped span zeros. Within a slot the sub-blocks come
-in order, and word m carries body symbols 8m to 8m+7.
+sends all 28 words, a dropped span zeros. A skipped sub-block is not
+launched, so it has no announcements and no extrinsic words. Within a slot the
+sub-blocks come in order, and word m carries body symbols 8m to 8m+7.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -175,8 +179,8 @@ address  name           access reset      function
                                           write clears
 0x12     APR_UNEXPECTED R/W    0x0000     valid words not due, saturating; any
                                           write clears
-0x13     DROPPED        R/W    0x0000     dropped spans, saturating; any write
-                                          clears
+0x13     DROPPED        R/W    0x0000     dropped spans and skipped sub-blocks,
+                                          saturating; any write clears
 ======== ============== ====== ========== ==========================================
 
 The active set is what the feeder uses. A core reset sets it to the reset
@@ -187,7 +191,7 @@ only the slot's next launch. At the rated clocks every launch after the
 COMMIT's reply head has left takes the new set. No span ever runs on a mixed
 set. Each status bit and counter takes its event at most 3 cycles after it
 (the pin cycle of a flagged sample word or of a missing or unexpected a-priori
-word, or the launch F of a dropped span). A read returns the
+word, or the F of a dropped span or skipped sub-block). A read returns the
 value in the cycle of its access, which lies between the arrival of the
 request's last word and the departure of its reply head. A register write and
 a counter increment in the same cycle: the write wins.

@@ -177,11 +177,12 @@ after the cycle in which ``rst_n`` rises, then incrementing modulo 16). Sub-bloc
     R = t(28j+29) + 12        if word 28j+29 is accepted by t(28j+27) + 116
     R = t(28j+27) + 128       otherwise (no post-run)
 
-and F is the first cycle with F >= R, c(F) = psi(k) and F >= F' + 512, where F'
-is the previous launch of the same slot. Step s of the span leaves the feeder
-in cycle F + 2s, so a slot starts at most one span every 512 cycles, and the
-two threads of a lane use alternate cycles. A sub-block whose body is not yet
-complete is not launched. t(n) is the cycle in which ``smp_valid`` is high at
+and F is the first cycle with F >= R and c(F) = psi(k). The span is launched
+at F if F >= F' + 512, where F' is the previous launch of the same slot, and
+is skipped otherwise (Rate rule and dropped spans). Step s of the span leaves
+the feeder in cycle F + 2s, so a slot starts at most one span every 512
+cycles, and the two threads of a lane use alternate cycles. A sub-block whose
+body is not yet complete is not launched. t(n) is the cycle in which ``smp_valid`` is high at
 the feeder's input, whose register captures the word at the end of it.
 
 The post-run deadline of t(28j+27) + 116 lets the feeder know which rule
@@ -196,11 +197,34 @@ The sample stream may carry at most 28 valid words in any 32 consecutive
 cycles, and at most 448 in any 512. A word that breaks either count (the
 count of accepted words in the window that ends with it, itself included, is
 above the limit) is flagged: it is counted as a stream position but not
-written to the frame buffer, and it sets a sticky status bit. A span with a
+written to the frame buffer, and it sets a sticky status bit.
+
+A span is dropped when a word that it reads is missing from its region: a
 flagged word in its pre-run, body or post-run (post-run only where the span
-has one) is dropped: it is launched by the same rule, the feeder sends zero
+has one), or a region word that the frame buffer did not write (Frame
+buffer). A dropped span is launched by the same rule, the feeder sends zero
 branch inputs for all its steps, and its 28 extrinsic words are sent as
-zeros. The second count is what keeps every slot's launches 512 cycles apart.
+zeros. A skipped sub-block (F < F' + 512) is not launched: nothing is
+announced for it and it sends no extrinsic words. Each dropped span and each
+skipped sub-block counts once in DROPPED and sets STATUS.span_dropped, at its
+F.
+
+A stream that keeps the rule drops and skips nothing. A word n that is not
+flagged comes at least 512 cycles after word n - 448, so for sub-blocks j and
+j + 16 of one slot R(j+16) >= R(j) + 512 whenever the last word that sets
+R(j+16) (28j+477, or 28j+475 without a post-run) is not flagged, and with
+F(j) < R(j) + 16 the span j + 16 is never skipped. So only a sub-block with
+a flagged word can be skipped, and every launch comes at most 15 cycles after
+its R. The frame buffer writes every word of a stream that keeps the rule
+(Frame buffer).
+
+After a violation the block returns to exact spans without a reset. If no
+word from word n on is flagged, every sub-block j with 28j >= n + 421 is
+launched, is not dropped and carries the arithmetic of its own samples: its
+words and those from the last word of sub-block j - 16 on keep both counts,
+which gives the bounds above for the slot's previous span and for every write
+into the region. That is the sixteenth sub-block after the first one that
+starts at word n or later, or an earlier one.
 
 Schedule of a span
 ------------------
@@ -289,12 +313,19 @@ most, on the fixed cycles of its two threads, which have opposite parity. The
 queue drains in the other cycles. The worst legal pattern (28 valid words and
 4 idle cycles) queues at most about 5 words.
 
-A region word is rewritten by the span 16 sub-blocks later. The read of region
-index 31 happens at F + 488. The rate rule accepts the next word for that index
-at least 512 cycles after word 28j+29, which is F + 485 or later because
-F <= t(28j+29) + 27, and a word reaches the bank no sooner than four cycles
-after it is accepted, so the write lands at F + 489 or later. A read wins a
-tie with a write.
+A region word is rewritten by the span 16 sub-blocks later. A word for region
+index i of slot k on the pins in cycle t is not written when
+t <= F' + 16i - 12, where F' is the slot's latest launch with F' <= t + 11:
+its write could reach the bank by that span's read of index i at
+F' - 8 + 16i. The span that reads the word in that region is then dropped
+(Rate rule and dropped spans). A stream that keeps the rule meets this bound
+only with the post-run words of a span launched without post-run, which drops
+nothing. The read of region index 31 happens at F + 488, the rule accepts the
+next word for that index at least 512 cycles after word 28j+29, which is
+F + 485 or later because F <= t(28j+29) + 27, and a word reaches the bank no
+sooner than four cycles after it is on the pins, so the write lands at F + 489
+or later. Lower indices and spans without post-run keep wider margins. A read
+wins a tie with a write.
 
 Branch-input banks
 ~~~~~~~~~~~~~~~~~~

@@ -94,17 +94,24 @@ package bcjr_model_pkg;
     return post_seen && t_post <= t_last + 116;
   endfunction
 
-  // First cycle F >= R on the slot's phase and 512 cycles after the slot's previous launch;
-  // frame_base is a cycle where the frame count is 0.
-  function automatic int launch_cycle(int ready, int frame_base, int slot, bit have_previous,
-                                      int previous);
+  // First cycle F >= R on the slot's phase; frame_base is a cycle where the frame count is 0.
+  function automatic int launch_cycle(int ready, int frame_base, int slot);
     int launch;
     launch = ready;
-    if (have_previous && launch < previous + 512)
-      launch = previous + 512;
     while ((((launch - frame_base) % 16) + 16) % 16 != slot_phase(slot))
       launch++;
     return launch;
+  endfunction
+
+  // A sub-block whose F comes less than 512 cycles after the slot's previous launch is skipped
+  function automatic bit launch_spaced(int launch, bit have_previous, int previous);
+    return !have_previous || launch >= previous + 512;
+  endfunction
+
+  // A word for region index i on the pins in cycle t is not written when t <= F' + 16i - 12,
+  // F' being the slot's latest launch with F' <= t + 11.
+  function automatic bit region_write_lost(int t, int index, bit have_launch, int latest_launch);
+    return have_launch && t <= latest_launch + 16 * index - 12;
   endfunction
 
   // SPAN MODEL

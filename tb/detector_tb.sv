@@ -131,6 +131,8 @@ module detector_tb;
     bit           has_pre;
     bit           has_post;
     bit           dropped;
+    bit           skipped;
+    logic [31:0]  unwritten;       // region words read that the frame buffer did not write
     bit           formed;
     bit           cut;
     int           candidates;
@@ -142,6 +144,8 @@ module detector_tb;
     int           first_ext_cycle;
 
     function new();
+      skipped = 1'b0;
+      unwritten = '0;
       formed = 1'b0;
       cut = 1'b0;
       candidates = 0;
@@ -170,8 +174,7 @@ module detector_tb;
   int           next_launch = 0;
   bit           phase_known = 1'b0;
   int           frame_base = 0;
-  bit           slot_has_previous[SLOTS];
-  int           slot_previous[SLOTS];
+  int           slot_launches[SLOTS][$];   // launch cycles of each slot in this epoch
   int           slot_last_set[SLOTS];
 
   // Core reset state as driven at the pin
@@ -196,7 +199,10 @@ module detector_tb;
   bit       expected_span_dropped = 1'b0;
 
   // Stimulus settings
-  bit       stream_plan[$];
+  typedef enum bit [1:0] {PLAN_IDLE, PLAN_WORD, PLAN_WORD_WHEN_LEGAL} plan_step_t;
+
+  plan_step_t stream_plan[$];     // a legal-rate step waits until both counts allow a word
+  bit       compare_rate_readings = 1'b1;
   tap_set_t stimulus_set = RESET_TAP_SET;
   int       noise = 24;
   int       wild_samples = 0;         // per mille of samples drawn at random
@@ -213,7 +219,9 @@ module detector_tb;
   int ext_seen_cycles[$];
   int worst_latency = 0;
   int flagged_words = 0;
-  int slot_spacing_waits = 0;
+  int dropped_spans = 0;
+  int unwritten_drops = 0;     // dropped with no flagged word among the words read
+  int skipped_sub_blocks = 0;
   int ambiguous_spans = 0;
 
   // SAMPLE GENERATION
@@ -266,15 +274,14 @@ module detector_tb;
   // RATE RULE
   // A flagged word is an accepted word and counts in the windows of the words after it.
   // The bench also applies the rule without them, and fails its own stimulus where the
-  // two readings would drop different spans.
-  function automatic bit breaks_rate(int index, bit count_flagged);
+  // two readings would drop different spans, unless a test turns that comparison off.
+  // A word in cycle now, after word previous, breaks the rule.
+  function automatic bit breaks_rate(int now, int previous, bit count_flagged);
     int short_count;
     int long_count;
-    int now;
-    now = word_cycle[index];
     short_count = 1;
     long_count = 1;
-    for (int n = index - 1; n >= 0 && word_cycle[n] > now - 512; n--)
+    for (int n = previous; n >= 0 && word_cycle[n] > now - 512; n--)
       if (count_flagged || !word_flag_uncounted[n]) begin
         long_count++;
         if (word_cycle[n] > now - 32)
@@ -316,7 +323,7 @@ module detector_tb;
     next_launch = 0;
     phase_known = 1'b0;
     for (int k = 0; k < SLOTS; k++) begin
-      slot_has_previous[k] = 1'b0;
+      slot_launches[k].delete();
       slot_last_set[k] = -1;
     end
     stimulus_previous_x = 0;
@@ -345,36 +352,85 @@ module detector_tb;
   endfunction
 
   // LAUNCHES
+  function automatic void count_dropped();
+    if (expected_dropped < 16'hFFFF)
+      expected_dropped++;
+    expected_span_dropped = 1'b1;
+  endfunction
+
+  // The frame buffer wrote word n into region index i of the slot
+  function automatic bit region_written(int slot, int index, int n);
+    int t;
+    t = word_cycle[n];
+    for (int e = slot_launches[slot].size() - 1; e >= 0; e--)
+      if (slot_launches[slot][e] <= t + 11)
+        return !region_write_lost(t, index, 1'b1, slot_launches[slot][e]);
+    return 1'b1;
+  endfunction
+
+  // Called once every word that the span reads is in the past, and before its launch
   function automatic void schedule_span(int sub_block, int launch);
+    bit flagged;
+    bit kept;
     bit dropped_uncounted;
     span_record record;
     int index;
     int first_word;
+    int slot;
+    int history;
+    int quiet_from;
     record = new();
+    slot = sub_block % SLOTS;
+    history = slot_launches[slot].size();
     record.epoch = epoch;
     record.sub_block = sub_block;
-    record.slot = sub_block % SLOTS;
+    record.slot = slot;
     record.launch = launch;
     record.has_pre = sub_block > 0;
     record.has_post = post_of[sub_block];
+    record.skipped = history > 0 && !launch_spaced(launch, 1'b1, slot_launches[slot][history - 1]);
     first_word = 28 * sub_block - (record.has_pre ? 2 : 0);
-    record.dropped = 1'b0;
+    flagged = 1'b0;
     dropped_uncounted = 1'b0;
     for (int n = first_word; n < 28 * sub_block + (record.has_post ? 30 : 28); n++) begin
       if (word_flag[n])
-        record.dropped = 1'b1;
+        flagged = 1'b1;
+      else if (!region_written(slot, n - 28 * sub_block + 2, n))
+        record.unwritten[n - 28 * sub_block + 2] = 1'b1;
       if (word_flag_uncounted[n])
         dropped_uncounted = 1'b1;
     end
-    if (record.dropped != dropped_uncounted)
+    if (compare_rate_readings && flagged != dropped_uncounted)
       fail($sformatf("bench stimulus: sub-block %0d is dropped only if flagged words count", sub_block));
+    // A span is exact when no word from the last word of sub-block j - 16 on is flagged. A
+    // skip or drop there means that the rules as modelled contradict each other.
+    quiet_from = sub_block >= 16 ? 28 * sub_block - 421 : 0;
+    kept = 1'b1;
+    for (int n = quiet_from; n < 28 * sub_block + (record.has_post ? 30 : 28); n++)
+      if (word_flag[n])
+        kept = 1'b0;
+    if (kept && (record.skipped || flagged || record.unwritten != 0))
+      fail($sformatf("sub-block %0d is %s although no word from %0d on is flagged", sub_block,
+                     record.skipped ? "skipped" : "dropped", quiet_from));
+
     spans.push_back(record);
     index = spans.size() - 1;
-    slot_has_previous[record.slot] = 1'b1;
-    slot_previous[record.slot] = launch;
+    if (record.skipped) begin
+      skipped_sub_blocks++;
+      count_dropped();
+      return;
+    end
+
+    slot_launches[slot].push_back(launch);
+    record.dropped = flagged || record.unwritten != 0;
     if (record.dropped) begin
-      expected_dropped++;
-      expected_span_dropped = 1'b1;
+      dropped_spans++;
+      count_dropped();
+    end
+    if (record.dropped && !flagged) begin
+      unwritten_drops++;
+      $display("detector_tb: sub-block %0d launched at %0d is dropped, region words %b not written",
+               sub_block, launch, record.unwritten);
     end
     for (int m = 0; m < BODY_WORDS; m++) begin
       if (announce_event.exists(launch + 24 + 16 * m) || ext_event.exists(launch + 271 + 16 * m))
@@ -387,7 +443,6 @@ module detector_tb;
 
   function automatic void update_launches();
     int sub_block;
-    int launch;
     int t_last;
     bit post_seen;
     int t_post;
@@ -414,11 +469,7 @@ module detector_tb;
 
     while (next_launch < ready_cycle_of.size()) begin
       sub_block = next_launch;
-      launch = launch_cycle(ready_cycle_of[sub_block], frame_base, sub_block % SLOTS,
-                            slot_has_previous[sub_block % SLOTS], slot_previous[sub_block % SLOTS]);
-      if (launch != launch_cycle(ready_cycle_of[sub_block], frame_base, sub_block % SLOTS, 1'b0, 0))
-        slot_spacing_waits++;
-      schedule_span(sub_block, launch);
+      schedule_span(sub_block, launch_cycle(ready_cycle_of[sub_block], frame_base, sub_block % SLOTS));
       next_launch++;
     end
   endfunction
@@ -455,7 +506,7 @@ module detector_tb;
 
   function automatic void form_due_spans();
     foreach (spans[i])
-      if (!spans[i].formed && !spans[i].cut && spans[i].launch <= cycle)
+      if (!spans[i].formed && !spans[i].cut && !spans[i].skipped && spans[i].launch <= cycle)
         form_span(spans[i]);
   endfunction
 
@@ -602,7 +653,9 @@ module detector_tb;
     end
     if (!core_running() || stream_plan.size() == 0)
       return;
-    if (!stream_plan.pop_front())
+    if (stream_plan[0] == PLAN_WORD_WHEN_LEGAL && breaks_rate(cycle, word_data.size() - 1, 1'b1))
+      return;
+    if (stream_plan.pop_front() == PLAN_IDLE)
       return;
     word = new_sample_word();
     smp_valid = 1'b1;
@@ -612,8 +665,8 @@ module detector_tb;
     word_flag.push_back(1'b0);
     word_flag_uncounted.push_back(1'b0);
     index = word_data.size() - 1;
-    word_flag[index] = breaks_rate(index, 1'b1);
-    word_flag_uncounted[index] = breaks_rate(index, 1'b0);
+    word_flag[index] = breaks_rate(cycle, index - 1, 1'b1);
+    word_flag_uncounted[index] = breaks_rate(cycle, index - 1, 1'b0);
     if (word_flag[index]) begin
       flagged_words++;
       expected_over_rate = 1'b1;
@@ -1159,12 +1212,18 @@ module detector_tb;
   // CLK DOMAIN TASKS
   task automatic push_valid(int count);
     repeat (count)
-      stream_plan.push_back(1'b1);
+      stream_plan.push_back(PLAN_WORD);
   endtask
 
   task automatic push_idle(int count);
     repeat (count)
-      stream_plan.push_back(1'b0);
+      stream_plan.push_back(PLAN_IDLE);
+  endtask
+
+  // Each word in the first cycle in which both counts, flagged words included, allow it
+  task automatic push_legal(int count);
+    repeat (count)
+      stream_plan.push_back(PLAN_WORD_WHEN_LEGAL);
   endtask
 
   // Words at the highest legal rate, the 4 idle cycles after every 28 valid ones;
@@ -1173,7 +1232,7 @@ module detector_tb;
     int in_burst;
     in_burst = offset % 28;
     for (int n = 0; n < words; n++) begin
-      stream_plan.push_back(1'b1);
+      stream_plan.push_back(PLAN_WORD);
       in_burst++;
       if (in_burst == 28) begin
         push_idle(4);
@@ -1593,7 +1652,8 @@ module detector_tb;
     int count;
     count = word_data.size();
     foreach (stream_plan[i])
-      count += stream_plan[i];
+      if (stream_plan[i] != PLAN_IDLE)
+        count++;
     return count;
   endfunction
 
@@ -1612,6 +1672,7 @@ module detector_tb;
 
   // One word early breaks the 32-cycle count
   task automatic test_over_rate();
+    int skipped;
     set_apr_enable(1'b1);
     push_full_rate(28 * 3 + 9);
     push_early_word(9);
@@ -1652,16 +1713,18 @@ module detector_tb;
                      flagged_words, expected_dropped));
     check_counters();
 
-    // a long burst with no gaps: every span in it is dropped, and a slot's launches
-    // are held 512 cycles apart
+    // a long burst with no gaps: a sub-block whose slot launched less than 512 cycles
+    // before is skipped, and a launch that waited for the spacing shows as a missing
+    // announcement
+    skipped = skipped_sub_blocks;
     push_full_rate(((-planned_words()) % 28 + 28) % 28);
     push_idle(60);
     push_valid(28 * 18 - 2);
     push_idle(520);
     push_full_rate(2 + 28 * 2, 26);
     wait_idle();
-    if (slot_spacing_waits == 0)
-      fail("no launch waited for the 512-cycle slot spacing");
+    if (skipped_sub_blocks == skipped)
+      fail("no sub-block of the long burst was skipped");
     check_counters();
   endtask
 
@@ -1808,6 +1871,127 @@ module detector_tb;
     check_counters();
   endtask
 
+  // RATE VIOLATION RUNS
+  int recovery_block = -1;      // first sub-block at the recovery bound
+  int recovered_spans = 0;      // spans past the bound compared word for word
+
+  // These streams break the rate rule on purpose, and their flagged words drop other spans
+  // when they count in the windows than when they do not. The specification counts them,
+  // so the comparison of the two readings is turned off here.
+  task automatic start_rate_run();
+    compare_rate_readings = 1'b0;
+    set_apr_enable(1'b1);
+    apr_ontime_policy = 980;
+  endtask
+
+  // If no word from word n on is flagged, every sub-block j with 28j >= n + 421 must launch
+  // exact. A skip or drop there by the bench's own rules is a failure of the rules.
+  function automatic void check_recovery();
+    int resume;
+    resume = -1;
+    for (int n = word_flag.size() - 1; n >= 0 && resume < 0; n--)
+      if (word_flag[n])
+        resume = n + 1;
+    if (resume < 0)
+      return;
+    recovery_block = (resume + 421 + 27) / 28;
+    foreach (spans[i])
+      if (spans[i].epoch == epoch && spans[i].sub_block >= recovery_block) begin
+        if (spans[i].skipped || spans[i].dropped)
+          fail($sformatf("sub-block %0d is %s, past the recovery bound of word %0d (sub-block %0d)",
+                         spans[i].sub_block, spans[i].skipped ? "skipped" : "dropped", resume, recovery_block));
+        else if (!spans[i].cut && spans[i].compared == BODY_WORDS)
+          recovered_spans++;
+      end
+  endfunction
+
+  // Every completed sub-block holds a flagged word, so none may launch exact
+  function automatic void check_all_lost();
+    foreach (spans[i])
+      if (spans[i].epoch == epoch && !spans[i].skipped && !spans[i].dropped)
+        fail($sformatf("bench stimulus: sub-block %0d holds no flagged word", spans[i].sub_block));
+  endfunction
+
+  task automatic finish_rate_run(bit needs_new_rules, bit needs_unwritten, int minimum_recovered);
+    wait_idle();
+    check_recovery();
+    $display("detector_tb: recovery bound at sub-block %0d, %0d spans past it checked", recovery_block, recovered_spans);
+    if (flagged_words == 0)
+      fail("bench stimulus: no word was flagged");
+    if (needs_new_rules && unwritten_drops == 0 && skipped_sub_blocks == 0)
+      fail("bench stimulus: no span dropped for an unwritten word alone and no sub-block skipped");
+    if (needs_unwritten && unwritten_drops == 0)
+      fail("bench stimulus: no span dropped for an unwritten word alone");
+    if (recovered_spans < minimum_recovered)
+      fail($sformatf("bench stimulus: %0d spans past the recovery bound, expected at least %0d",
+                     recovered_spans, minimum_recovered));
+    check_counters();
+  endtask
+
+  // Legal rate, a burst of one word per cycle, then the highest rate that the windows allow
+  task automatic test_rate_lag();
+    start_rate_run();
+    push_legal(28 * 20);
+    push_valid(random_range(800, 1200));
+    push_idle(70);
+    push_legal(2800);
+    finish_rate_run(1'b1, 1'b0, 48);
+  endtask
+
+  // One word per cycle from word 0, then silence
+  task automatic test_rate_flood();
+    start_rate_run();
+    push_valid(random_range(4000, 6000));
+    wait_idle();
+    check_all_lost();
+    finish_rate_run(1'b0, 1'b0, 0);
+  endtask
+
+  task automatic test_rate_flood_recover();
+    start_rate_run();
+    push_valid(random_range(4000, 6000));
+    push_legal(5600);
+    finish_rate_run(1'b1, 1'b0, 48);
+  endtask
+
+  // A pause before the last post-run word of sub-block m holds its launch back while the
+  // words before the pause set the earliest legal cycle of sub-block m + 16. After the
+  // burst that follows, that sub-block's post-run words come early enough to overtake the
+  // reads of sub-block m, so the frame buffer refuses them and sub-block m + 16 is dropped
+  // with no flagged word of its own.
+  task automatic test_rate_gap();
+    int block;
+    int pause;
+    int burst;
+    start_rate_run();
+    block = random_range(30, 34);
+    pause = random_range(80, 110);
+    burst = random_range(380, 410);
+    $display("detector_tb: pause of %0d cycles before word %0d, then %0d words", pause, 28 * block + 29, burst);
+    push_legal(28 * 20);
+    push_valid(28 * block + 29 - 28 * 20);
+    push_idle(pause);
+    push_valid(burst);
+    push_idle(random_range(0, 5));
+    push_legal(1800);
+    finish_rate_run(1'b1, 1'b1, 24);
+  endtask
+
+  // 29 words in every 32 cycles, then silence
+  task automatic test_rate_creep();
+    int length;
+    start_rate_run();
+    length = random_range(16000, 20000);
+    for (int c = 0; c < length; c++)
+      if (c % 32 < 29)
+        push_valid(1);
+      else
+        push_idle(1);
+    wait_idle();
+    check_all_lost();
+    finish_rate_run(1'b0, 1'b0, 0);
+  endtask
+
   // EXTRINSIC CYCLES FOR THE THROUGHPUT FIGURE
   always @(negedge clk)
     if (ext_valid && rst_n)
@@ -1851,14 +2035,20 @@ module detector_tb;
       "restart":   test_restart();
       "ring_rule": test_ring_rule();
       "span_edges": test_span_edges();
+      "rate_lag":   test_rate_lag();
+      "rate_flood": test_rate_flood();
+      "rate_flood_recover": test_rate_flood_recover();
+      "rate_creep": test_rate_creep();
+      "rate_gap":   test_rate_gap();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
 
-    // every span that was not cut by a reset sent all its words
+    // every span that was not cut by a reset sent all its words; a word or announcement of a
+    // skipped sub-block fails as one with nothing scheduled
     spans_checked = 0;
     foreach (spans[i])
-      if (!spans[i].cut) begin
+      if (!spans[i].cut && !spans[i].skipped) begin
         spans_checked++;
         if (spans[i].compared != BODY_WORDS)
           fail($sformatf("sub-block %0d of epoch %0d: %0d of 28 extrinsic words seen",
@@ -1872,6 +2062,9 @@ module detector_tb;
              spans_checked, compared_words, checked_announcements, checked_responses, cycle);
     if (ambiguous_spans > 0)
       $display("detector_tb: %0d spans matched both tap sets", ambiguous_spans);
+    if (flagged_words > 0)
+      $display("detector_tb: %0d flagged words, %0d dropped spans (%0d for unwritten words alone), %0d skipped sub-blocks",
+               flagged_words, dropped_spans, unwritten_drops, skipped_sub_blocks);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -64,11 +64,14 @@ module feeder (
   logic       ready_no_post;
   logic       ready_drop;
 
+  logic [4:0] slot_gap [16];
+
   feeder_intake u_intake (
     .clk             (clk),
     .rst_n           (rst_q),
     .accept          (accept),
     .over_rate       (over_rate),
+    .slot_gap        (slot_gap),
     .push            (push),
     .push_pend       (push_pend),
     .push_bank       (push_bank),
@@ -82,6 +85,7 @@ module feeder (
 
   // SCHEDULER
   logic       launch;
+  logic       skip;
   logic [3:0] launch_slot;
   logic       launch_no_pre;
   logic       launch_no_post;
@@ -98,10 +102,12 @@ module feeder (
     .ready_no_post  (ready_no_post),
     .ready_drop     (ready_drop),
     .launch         (launch),
+    .skip           (skip),
     .launch_slot    (launch_slot),
     .launch_no_pre  (launch_no_pre),
     .launch_no_post (launch_no_post),
-    .launch_drop    (launch_drop)
+    .launch_drop    (launch_drop),
+    .slot_gap       (slot_gap)
   );
 
   // Slot k runs on lane g = 2e + l with e = k mod 4, l = (k div 4) mod 2, thread h = k div 8.
@@ -222,13 +228,19 @@ module feeder (
   end
 
   // STATUS
+  // A skipped sub-block is counted in the cycle its step 0 would have left, which
+  // no other slot's launch can share.
+  logic [LEAD-1:0] skip_line;
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
+      skip_line      <= '0;
       stat_over_rate <= 1'b0;
       stat_dropped   <= 1'b0;
     end else begin
+      skip_line      <= {skip_line[LEAD-2:0], skip};
       stat_over_rate <= over_rate;
-      stat_dropped   <= (spine_first & spine_drop) != 8'd0;
+      stat_dropped   <= (spine_first & spine_drop) != 8'd0 || skip_line[LEAD-1];
     end
   end
 

@@ -14,10 +14,14 @@ module feeder_scheduler #(
 
   // launch decision, this cycle
   output logic       launch,
+  output logic       skip,           // the slot's turn came less than 512 cycles after its last launch
   output logic [3:0] launch_slot,
   output logic       launch_no_pre,
   output logic       launch_no_post,
-  output logic       launch_drop
+  output logic       launch_drop,
+
+  // frames left before each slot may launch again, for the frame-buffer write check
+  output logic [4:0] slot_gap [16]
 );
 
   logic [3:0]  lead_phase;     // frame count LEAD cycles ahead
@@ -43,9 +47,12 @@ module feeder_scheduler #(
 
   // LAUNCH
   // A slot that becomes ready in this cycle may already launch LEAD cycles
-  // later, so the event bypasses the pending state.
+  // later, so the event bypasses the pending state. A sub-block whose first
+  // turn finds the slot still spaced from its last launch is skipped, which
+  // keeps every launch within one frame of its ready cycle.
   assign ready_now      = ready && ready_slot == candidate;
   assign launch         = (pending[candidate] || ready_now) && gap[candidate] == 5'd0;
+  assign skip           = (pending[candidate] || ready_now) && gap[candidate] != 5'd0;
   assign launch_slot    = candidate;
   assign launch_no_pre  = ready_now ? ready_no_pre : pend_no_pre[candidate];
   assign launch_no_post = ready_now ? ready_no_post : pend_no_post[candidate];
@@ -61,14 +68,13 @@ module feeder_scheduler #(
       for (int k = 0; k < 16; k++)
         gap[k] <= '0;
     end else begin
-      if (launch) begin
-        pending[candidate] <= 1'b0;
-        gap[candidate]     <= 5'd31;
-      end else if (gap[candidate] != 5'd0) begin
+      pending[candidate] <= 1'b0;
+      if (launch)
+        gap[candidate] <= 5'd31;
+      else if (gap[candidate] != 5'd0)
         gap[candidate] <= gap[candidate] - 5'd1;
-      end
 
-      if (ready && !(launch && ready_now)) begin
+      if (ready && !ready_now) begin
         pending[ready_slot]      <= 1'b1;
         pend_no_pre[ready_slot]  <= ready_no_pre;
         pend_no_post[ready_slot] <= ready_no_post;
@@ -76,5 +82,15 @@ module feeder_scheduler #(
       end
     end
   end
+
+  assign slot_gap = gap;
+
+`ifndef SYNTHESIS
+  // A slot's sub-blocks are at least 448 words apart, so a pending one has had
+  // its turn long before the next one is ready.
+  always_ff @(posedge clk)
+    if (rst_n && ready)
+      assert (!pending[ready_slot]);
+`endif
 
 endmodule
