@@ -68,11 +68,8 @@
       "+test=restart +seed=8",
       "+test=ring_rule +seed=9",
       "+test=span_edges +seed=10",
-      "+test=rate_lag +seed=11",
-      "+test=rate_flood +seed=12",
-      "+test=rate_flood_recover +seed=13",
-      "+test=rate_creep +seed=14",
-      "+test=rate_gap +seed=15"
+      "+test=rate_recover +seed=11",
+      "+test=rate_flood +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1925,7 +1925,35 @@ module detector_tb;
     if (recovered_spans < minimum_recovered)
       fail($sformatf("bench stimulus: %0d spans past the recovery bound, expected at least %0d",
                      recovered_spans, minimum_recovered));
+    $display("detector_tb: case of epoch %0d: %0d flagged words, %0d dropped spans (%0d for unwritten words alone), %0d skipped sub-blocks",
+             epoch, flagged_words, dropped_spans, unwritten_drops, skipped_sub_blocks);
     check_counters();
+  endtask
+
+  // Sign-off takes at most twelve bench runs, so each rate run holds several cases, a core
+  // reset apart; the counts that a case checks start again from zero.
+  task automatic next_rate_case();
+    core_reset(64);
+    flagged_words = 0;
+    dropped_spans = 0;
+    unwritten_drops = 0;
+    skipped_sub_blocks = 0;
+    recovery_block = -1;
+    recovered_spans = 0;
+  endtask
+
+  task automatic test_rate_recover();
+    test_rate_lag();
+    next_rate_case();
+    test_rate_flood_recover();
+    next_rate_case();
+    test_rate_gap();
+  endtask
+
+  task automatic test_rate_floods();
+    test_rate_flood();
+    next_rate_case();
+    test_rate_creep();
   endtask
 
   // Legal rate, a burst of one word per cycle, then the highest rate that the windows allow
@@ -2035,11 +2063,8 @@ module detector_tb;
       "restart":   test_restart();
       "ring_rule": test_ring_rule();
       "span_edges": test_span_edges();
-      "rate_lag":   test_rate_lag();
-      "rate_flood": test_rate_flood();
-      "rate_flood_recover": test_rate_flood_recover();
-      "rate_creep": test_rate_creep();
-      "rate_gap":   test_rate_gap();
+      "rate_recover": test_rate_recover();
+      "rate_flood": test_rate_floods();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
