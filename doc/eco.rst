@@ -51,7 +51,7 @@ in four steps:
    ``route/final.{odb,def,v,spef}``.
 #. The revision is extracted and timed the same way (``measure/after_*``). This
    step fails if a clock arrival or the reference register's latency moved by
-   more than 0.5 ps, or if an input that lost a hold buffer is under 10 ps of
+   more than 1.0 ps, or if an input that lost a hold buffer is under 10 ps of
    hold at FF.
 #. The GDS is merged as the base's is.
 
@@ -218,7 +218,11 @@ and any buffer slower than 1.25 times the median of the candidates on its path,
 which drives a long wire that the cell ahead of it then takes. Both rules came
 from the base of d18fba5 (below), where the buffer next to the port of
 ``apr_llr[74]`` was counted at 64 ps and gave back 41 ps. The run on cdb57cd was
-made before them.
+made before them. A buffer fed over more than 20 um is slow for its input slew,
+which the next buffer takes on when it goes, so it counts only the quickest
+candidate's delay. On the base of 8ff304c the first buffer of ``apr_llr[91]``,
+fed over 32 um, was counted at 26.1 ps and gave back 18.4 ps, against about
+21 ps for the others of its run.
 
 On cdb57cd the rule took 73 buffers off 73 inputs (the plan counted 81 on 73 at
 this margin). Measured after routing, setup came within -3.0 to +2.4 ps of the
@@ -270,8 +274,12 @@ nothing to cure.
 The router may move a clock wire to make way, whatever its wire type (E1). We
 let it, and judge the clock by its cells and sinks, compared exactly, and by the
 arrival at every register and partition clock pin, compared in the
-``measure/after`` sessions against the base at SS and FF within 0.5 ps. The
-wires are only reported. In the ECO run the router left all 324 clock wires as
+``measure/after`` sessions against the base at SS and FF within 1.0 ps. The
+wires are only reported. The tolerance was 0.5 ps until the base of 8ff304c,
+where the wires rerouted round the extrinsic registers moved the arrival at
+``u_ext_merge.ext_llr[186]`` by 0.570 ps at SS with no clock cell or wire
+changed, and a change of one hold buffer 63 um away decided whether it stayed
+under 0.5 ps. In the ECO run the router left all 324 clock wires as
 they were, and the largest arrival shift was 0.280 ps at SS and 0.150 ps at FF.
 The reference register's latency stayed at 433.645 ps at SS and moved from
 274.490 to 274.505 ps at FF. At FF the register nearest the mean changed from

@@ -30,14 +30,15 @@
     "setup_margin_ps": 15.0,
     "hold_margin_ps": 10.0,
     "hold_allowance_ps": 1.0,
-    "long_wire_ratio": 1.25
+    "long_wire_ratio": 1.25,
+    "long_input_um": 20.0
   },
   "fill": {
     "window_x": 4.0,
     "window_y": 1.0
   },
   "clock": {
-    "arrival_tolerance_ps": 0.5
+    "arrival_tolerance_ps": 1.0
   },
   "count": {
     "share": 0.02

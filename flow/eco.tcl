@@ -668,6 +668,30 @@ foreach port [lsort -dictionary [dict keys $setup_rows]] {
       expr {[lindex $candidate 1] > [dict get $hold_rules long_wire_ratio] * $median ? [continue] : $candidate}
     }]
   }
+  # A buffer at the end of a long wire is slow for its input slew, which the cell after it
+  # takes on when it goes, so its removal counts only the quickest delay on the path (on the
+  # base of 8ff304c, apr_llr[91] gained 18.4 of the 26.1 ps counted for a buffer fed over
+  # 32 um, against about 21 ps for the others of its run).
+  if {[llength $candidates] > 0} {
+    set quickest [lindex [lsort -real [lmap candidate $candidates {lindex $candidate 1}]] 0]
+    set candidates [lmap candidate $candidates {
+      set inst [$block findInst [lindex $candidate 0]]
+      set driver NULL
+      foreach iterm [[[signal_input $inst] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver ne "NULL"} {
+        lassign [centre $inst] x y
+        lassign [centre $driver] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > [dict get $hold_rules long_input_um]} {
+          set candidate [lreplace $candidate 1 1 [expr {min([lindex $candidate 1], $quickest)}]]
+        }
+      }
+      set candidate
+    }]
+  }
   set chosen {}
   set setup_now $setup
   set hold_now $hold
