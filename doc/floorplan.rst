@@ -78,6 +78,9 @@ the coverage bar (90% of lines and branches over all runs) is met at every level
 sign-off's ``coverage`` check, which runs in CI. From here on an RTL change needs a
 reason from a report, a review or a failing test, and is named as such in its
 commit. The outlines below are fixed with it (die sizes from the routed DEFs).
+The partitions' flow settings hold their cores at these sizes (``core_size``),
+so the feeder kept its outline when its RTL changed at 8ff304c for the rules
+after a rate violation (specification, Rate rule and dropped spans).
 
 ========== ======================= ============ ===========
 level      die (width x height)    area         aspect
