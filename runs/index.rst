@@ -310,3 +310,33 @@ partitions).
      - n/a
      - 0
      - SIGNOFF PASS engine, feeder, detector, detector_eco; 4.55 h, 43.7 GiB
+   * - `rate_violation <rate_violation.rst>`__ (feeder RTL of 8ff304c, working build)
+     - feeder
+     - whole sign-off (``--record``)
+     - 77,246 synthesized, 88,209 routed (flow)
+     - +9.0
+     - 0
+     - -10.7 (FF, shift mode, one endpoint)
+     - n/a
+     - 0
+     - SIGNOFF FAIL feeder on slack alone, 27 passed; pending ``feeder:slack``
+   * - `rate_violation <rate_violation.rst>`__ (same build)
+     - engine
+     - whole sign-off (``--record``)
+     - 59,310 routed, layout unchanged
+     - +23.7
+     - 0
+     - +12.3 (FF)
+     - n/a
+     - 0
+     - SIGNOFF PASS engine, 28 passed
+   * - `rate_violation <rate_violation.rst>`__ (top on the new feeder, flow)
+     - detector
+     - routed, GDS (flow), FEC revision stage
+     - 27,205 (flow)
+     - +17.14 (flow); FEC revision +12.13 (timed as at sign-off)
+     - 0
+     - +12.27 (flow); FEC revision +10.35 (FF)
+     - 0
+     - 0
+     - not run through sign-off; with either shift-mode hold pass in the feeder the top left 26,085 router violations

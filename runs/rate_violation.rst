@@ -111,11 +111,25 @@ LEF was the same, so its timing views alone moved the top's clock tree (21,228 c
 and -42.0 ps at the tree stage against 21,178 and -22.3 ps) and its repair. With the
 feeder's views of the layout above, a separate build from the tree stage on gave the
 top back exactly: 27,205 cells, +17.14 ps setup and +12.27 ps hold in the flow, no
-router violation. The shift-mode pass was therefore taken out again. The miss stands
-in ``signoff/pending`` as ``feeder:slack``, and its mend must leave the feeder's views
-as they are (an edit of the routed feeder that touches the scan enable's wires alone,
-or a budget for the scan enable that the top's flat timing in the shift mode
-confirms). The engine's run passed (28 checks) and was not repeated, since nothing of
+router violation. The shift-mode pass was therefore taken out again, and the mend had
+to leave the feeder's views as they are.
+
+The feeder's shift constraints treat every input as a tester pin that moves with the
+feeder's own clock (``-min 0``), but ``scan_en`` is driven only by the top's enable
+tree. Flat timing of the block in the shift mode at FF, with the flow's parasitics of
+the top and the feeder and sign-off's of the engine, keeps +11.22 ps of hold or more
+on every path, this one included, so in place the enable comes at least 21.9 ps later
+than the feeder's own run assumed:
+
+.. code-block:: text
+
+   shift fast: worst hold 11.22
+   shift fast: latency feeder min 301.32 mean 310.73 max 321.20
+   shift fast: latency top min 264.78 mean 287.59 max 331.45
+
+The feeder's shift constraints now budget 15 ps of it (``set_input_delay -min 15`` on
+``scan_en``), which leaves its layout and views as they were, and the flat timing of
+the whole run checks the path with sign-off's parasitics. The engine's run passed (28 checks) and was not repeated, since nothing of
 the engine changed.
 
 The FEC revision's stage, run on the new base, failed its own port floor with the
