@@ -21,13 +21,6 @@ set shift_clock [at_mean_arrival clk]
 # TESTER INTERFACE
 # The scan enable is left free, so that shift and capture are both timed at the tester period.
 set_input_delay {*}$shift_clock -max 3000 [get_ports {smp_* cfg_* rst_n scan_en scan_in*}]
-set_input_delay {*}$shift_clock -min 0 [get_ports {smp_* cfg_* rst_n scan_in*}]
-
-# The scan enable comes only from the top's enable tree. In the block's flat timing of
-# the shift mode at FF every hold path keeps +11.2 ps or more, where the enable to the
-# former flop beside its port misses by 10.7 ps against a pin that moves with the clock,
-# so the tree gives at least 21.9 ps. 15 ps of it is budgeted here, and the flat timing
-# at sign-off checks the whole path.
-set_input_delay {*}$shift_clock -min 15 [get_ports scan_en]
+set_input_delay {*}$shift_clock -min 0 [get_ports {smp_* cfg_* rst_n scan_en scan_in*}]
 set_output_delay {*}$shift_clock -max 3000 [get_ports {spine_* stat_* scan_out*}]
 set_output_delay {*}$shift_clock -min 0 [get_ports {spine_* stat_* scan_out*}]

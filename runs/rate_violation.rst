@@ -127,9 +127,23 @@ than the feeder's own run assumed:
    shift fast: latency feeder min 301.32 mean 310.73 max 321.20
    shift fast: latency top min 264.78 mean 287.59 max 331.45
 
-The feeder's shift constraints now budget 15 ps of it (``set_input_delay -min 15`` on
-``scan_en``), which leaves its layout and views as they were, and the flat timing of
-the whole run checks the path with sign-off's parasitics. The engine's run passed (28 checks) and was not repeated, since nothing of
+We budgeted 15 ps of it in the feeder's shift constraints (``set_input_delay -min
+15`` on ``scan_en``), which left the layout and views as they were. The flow then
+timed the shift mode's hold at +3.80 ps (TT) and +4.04 ps (FF), and the feeder's whole
+run kept every hold path (+4.27 ps), but its constraint check refused the budget:
+
+.. code-block:: text
+
+   FAIL  sdc          19 of 20 items passed, 2557 s
+           fail input_delay/shift: scan_en: [0.015, 3] ns against the mean clock arrival
+           at SS (min at most 0, max at least 3)
+   SIGNOFF FAIL feeder (not signed off): 27 passed; failed: sdc
+
+The budget was taken out again. Three mends have now missed, each for a different
+reason, so the miss stands in ``signoff/pending`` as ``feeder:slack`` with its figure
+of -10.7 ps. One mend is untried: an edit of the routed feeder that adds delay on the
+enable's branch to that flop and touches no other wire, so that the timing views stay
+as they are. The engine's run passed (28 checks) and was not repeated, since nothing of
 the engine changed.
 
 The FEC revision's stage, run on the new base, failed its own port floor with the
@@ -146,3 +160,20 @@ changed, over the stage's 0.5 ps tolerance; with the other buffer removed it had
 stayed under it. The tolerance is now 1.0 ps (FEC revision ECO note). A first try
 that counted every removal at the quickest delay of its run took 359 buffers off and
 also moved that arrival by 0.630 ps; it was dropped.
+
+Checks
+------
+
+``.ci/run`` on a clean clone of 5e07ab0, with an empty environment and HOME, exited 0
+after 5,197 s beside the feeder's whole run: sign-off's function checks at every level
+(bench 15 of 15 items, coverage and mutants passed), the four-state reset check, the
+flows of every level through routing and GDS, the FEC revision's stage, equivalence
+and scan flush of every routed netlist and of the revision, and every self-test. The
+commits after it change the pending row's text and documents only.
+
+Not run: whole sign-off of the base top and of the FEC revision, flat timing and the
+target checks with sign-off's parasitics, and a release. The feeder's draw of mutants
+on the new RTL left survivors 3 (``retire[1]`` of the write queue stuck at 0), 10
+(the former clock gate's test enable inverted), 23 (a sequencer's ``read_count[0]``
+inverted in its end compare) and 105 (``rst_prev`` stuck at 1 in the accept term),
+which have not been examined.

@@ -11,7 +11,7 @@ partitions.
 
 ![detector after routing](runs/images/detector_routed.png)
 
-**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL the engine passes sign-off with its layout unchanged, the feeder's whole run misses one hold path in the shift mode (pending row `feeder:slack`), and the base top and the FEC revision have not been through a whole run. Release 1.0 stays the last signed-off release, of the RTL before 8ff304c.**
+**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL the engine passes sign-off with its layout unchanged, the feeder's whole run misses one hold path in the shift mode (pending row `feeder:slack`, three mends missed), and the base top and the FEC revision have not been through a whole run. Release 1.0 stays the last signed-off release, of the RTL before 8ff304c.**
 
 - Rate violations (8ff304c, [record](runs/rate_violation.rst)): a sub-block whose
   turn comes less than 512 cycles after its slot's last launch is skipped and counted,
@@ -23,10 +23,12 @@ partitions.
 - Whole runs on the new RTL (`--record`, figures in `runs/signoff.csv`): SIGNOFF PASS
   engine (28 checks, layout byte for byte that of release 1.0); SIGNOFF FAIL feeder on
   slack alone (27 checks passed): hold -10.7 ps at FF in the shift mode from `scan_en`
-  to a former flop beside its port, setup +9.0 ps at SS. A shift-mode hold pass in
-  the feeder's flow mended it, but moved the feeder's timing views enough that the
-  top's detailed routing no longer closed, so it was taken out; the mend has to leave
-  the views as they are.
+  to a former flop beside its port, setup +9.0 ps at SS. Two shift-mode hold passes
+  in the feeder's flow mended it but moved the feeder's timing views enough that the
+  top's detailed routing no longer closed, and a 15 ps budget on the enable, which
+  the block's flat timing covers, is refused by sign-off's constraint check; all
+  three were taken out. An edit of the routed feeder that keeps its views is
+  untried.
 - The top on the new feeder, in the flow: 27,205 cells, +17.14 ps setup and +12.27 ps
   hold, no router violation. The FEC revision's stage on it passes its own checks
   (ports above their floors, setup +12.13 ps at SS and hold +10.35 ps at FF timed as
@@ -82,7 +84,8 @@ with SIGNOFF PASS at every level of both revisions, each run with `--release`, a
 the rules after a rate violation in the specification, the feeder's RTL and the bench.
 
 Open:
-- Sign-off of the new RTL: the feeder's shift-mode hold miss (`feeder:slack`), then
+- Sign-off of the new RTL: the feeder's shift-mode hold miss (`feeder:slack`, -10.7
+  ps at FF on one endpoint, [record](runs/rate_violation.rst)), then
   whole runs of the base top and of the FEC revision, flat timing, targets and a
   release. The top's south corridor is near its capacity: any change of the
   feeder's timing views so far has moved the top's clock tree and repair enough to
@@ -110,7 +113,10 @@ Open:
   change no output under legal use ([second](runs/mutants_second.rst) and
   [third](runs/mutants_third.rst) records).
 - CI took 66 minutes for 72a23a9 on a machine shared with whole sign-off runs
-  ([record](runs/ci_clean_checkout.rst)).
+  ([record](runs/ci_clean_checkout.rst)), and 87 minutes for 5e07ab0 (`.ci/run` on a
+  clean clone with an empty environment and HOME, exit 0) beside a feeder whole run.
+- Mutant survivors listed above are those of the release-1.0 draws; the feeder's draw
+  on the new RTL has its own (below).
 
 ## RTL freeze
 
