@@ -4,7 +4,9 @@
 #   make place-LEVEL      placement with scan stitching and repair: build/LEVEL/place/placed.def
 #   make cts-LEVEL        clock tree and repair at the slow and fast corners: build/LEVEL/cts/cts.odb
 #   make route-LEVEL      global and detailed routing, the post-route clock trim where the level
-#                         takes one (build/LEVEL/trim/), fill and picture: build/LEVEL/route/final.def
+#                         takes one (build/LEVEL/trim/), the post-route shift-mode hold edit where
+#                         the level takes one (build/LEVEL/hold/), fill and picture:
+#                         build/LEVEL/route/final.def
 #   make gds-LEVEL        layout merged with the cells' and partitions' GDS: build/LEVEL/route/final.gds
 #   make views-LEVEL      abstract LEF and slow, typical and fast timing views of a routed partition
 #   make handoff-LEVEL    hand-off folder build/LEVEL/handoff/: SDC of each mode, SPEF, netlist,
@@ -22,6 +24,7 @@
 #   make verify-LEVEL     equivalence and scan flush of the routed netlist, each with its self-test
 #   make check-cases      the floorplan check must reject each bad case in tests/cases
 #   make trim-selftest    the post-route clock trim's check must fail on a planted bad step
+#   make shift-hold-selftest  the post-route shift-mode hold edit must fail on a planted bad step
 #   make ci               all of the above for every level, in build order
 #   make                  hand-off views of every level (GDS, LEF, Liberty, netlist, SPEF)
 #   make signoff          both revisions: every level to GDS, a whole sign-off run of each level and
@@ -54,6 +57,15 @@ SIGNOFF_THREADS := 8
 
 # Levels whose routed database takes the post-route clock trim (flow/clock_trim.tcl) before fill.
 TRIM_LEVELS := detector
+
+# Levels whose routed database takes the post-route shift-mode hold edit (flow/shift_hold.tcl)
+# before fill: delay cells ahead of the ends that an input port reaches under the margin at
+# the fast corner, in the shift mode.
+SHIFT_HOLD_LEVELS := feeder
+SHIFT_HOLD_CELL   := BUFx2_ASAP7_75t_R
+SHIFT_HOLD_STEP   := 7.0
+SHIFT_HOLD_MARGIN := 10.0
+SHIFT_HOLD_MAX    := 4
 
 # Layout runs repeat exactly only at a fixed thread count: the partitions run at 4 and the
 # top at 8.
@@ -136,7 +148,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: FORCE all signoff ir-sources-check ci check-cases slack-selftest trim-selftest $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
+.PHONY: FORCE all signoff ir-sources-check ci check-cases slack-selftest trim-selftest shift-hold-selftest $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
         cts-$(level) route-$(level) gds-$(level) views-$(level) check-$(level) image-$(level) signoff-$(level) early-$(level) slack-$(level) flow-$(level) verify-$(level) clean-$(level))
 FORCE:
 
@@ -224,8 +236,21 @@ $(BUILD)/$(1)/trim/trim.odb: $(BUILD)/$(1)/trim/inputs.sum
 	  $$(PNR_RUN) flow/clock_trim.tcl > $$(@D)/trim.log 2>&1 || { tail -20 $$(@D)/trim.log; exit 1; }
 	@sed -n '/^delay cells/,/^$$$$/p' $$(@D)/trim.rpt
 
+# POST-ROUTE SHIFT-MODE HOLD EDIT (levels in SHIFT_HOLD_LEVELS): delay cells ahead of the
+# ends that an input port reaches under the margin in the shift mode at the fast corner,
+# placed and routed on the routed database.
+$(BUILD)/$(1)/hold/inputs.sum: $(BUILD)/$(1)/route/route.odb FORCE
+	$$(call stamp,$$< $$($(1)_SHIFT_SDC) flow/settings/$(1).json flow/setup.tcl flow/shift_hold.tcl,$(SHIFT_HOLD_CELL) $(SHIFT_HOLD_STEP) $(SHIFT_HOLD_MARGIN) $(SHIFT_HOLD_MAX) $(FAST_LIBS) $(MACRO_LIBS))
+
+$(BUILD)/$(1)/hold/shift_hold.odb: $(BUILD)/$(1)/hold/inputs.sum
+	@echo "post-route shift-mode hold edit of $(1)"
+	@$$($(1)_FLOW) SDC=$$($(1)_SHIFT_SDC) WORK_DIR=$$(@D) ROUTED_DB=$(BUILD)/$(1)/route/route.odb CORNER_LIBS="$(FAST_LIBS)" \
+	  SHIFT_HOLD_CELL=$(SHIFT_HOLD_CELL) SHIFT_HOLD_STEP=$(SHIFT_HOLD_STEP) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) SHIFT_HOLD_MAX=$(SHIFT_HOLD_MAX) \
+	  $$(PNR_RUN) flow/shift_hold.tcl > $$(@D)/shift_hold.log 2>&1 || { tail -20 $$(@D)/shift_hold.log; exit 1; }
+	@sed -n '/^delay cells/,/^$$$$/p' $$(@D)/shift_hold.rpt
+
 # FILL AND PICTURE
-$(BUILD)/$(1)/route/final.def: $$(if $$(filter $(1),$(TRIM_LEVELS)),$(BUILD)/$(1)/trim/trim.odb,$(BUILD)/$(1)/route/route.odb)
+$(BUILD)/$(1)/route/final.def: $$(if $$(filter $(1),$(TRIM_LEVELS)),$(BUILD)/$(1)/trim/trim.odb,$$(if $$(filter $(1),$(SHIFT_HOLD_LEVELS)),$(BUILD)/$(1)/hold/shift_hold.odb,$(BUILD)/$(1)/route/route.odb))
 	@$$($(1)_FLOW) WORK_DIR=$$(@D) ROUTED_DB=$$< \
 	  $$(PNR_RUN) flow/finish.tcl > $$(@D)/finish.log 2>&1 || { tail -20 $$(@D)/finish.log; exit 1; }
 	@head -12 $$(@D)/final.rpt
@@ -402,6 +427,20 @@ trim-selftest: $(BUILD)/detector/route/route.odb
 	@grep -q "clock trim: .*under the margin" $(TRIM_SELFTEST)/trim.log || \
 	  { echo "trim self-test: the trim failed, but not on its check"; tail -5 $(TRIM_SELFTEST)/trim.log; exit 1; }
 	@echo "trim self-test: the trim's check caught the oversized edit: $$(grep -o 'clock trim: .*' $(TRIM_SELFTEST)/trim.log)"
+
+# SHIFT-MODE HOLD EDIT SELF-TEST
+# The edit must fail its own check when its assumed step per delay cell is far too large, so
+# that it puts in too few cells to bring the end over the margin.
+SHIFT_HOLD_SELFTEST := $(BUILD)/shift_hold_selftest
+shift-hold-selftest: $(BUILD)/feeder/route/route.odb
+	@mkdir -p $(SHIFT_HOLD_SELFTEST)
+	@if $(feeder_FLOW) SDC=$(feeder_SHIFT_SDC) WORK_DIR=$(SHIFT_HOLD_SELFTEST) ROUTED_DB=$(BUILD)/feeder/route/route.odb \
+	  CORNER_LIBS="$(FAST_LIBS)" SHIFT_HOLD_CELL=$(SHIFT_HOLD_CELL) SHIFT_HOLD_STEP=100 SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) \
+	  SHIFT_HOLD_MAX=$(SHIFT_HOLD_MAX) $(PNR_RUN) flow/shift_hold.tcl > $(SHIFT_HOLD_SELFTEST)/shift_hold.log 2>&1; then \
+	  echo "shift hold self-test: the edit passed with a 100 ps step"; exit 1; fi
+	@grep -q "shift hold: .*under the margin" $(SHIFT_HOLD_SELFTEST)/shift_hold.log || \
+	  { echo "shift hold self-test: the edit failed, but not on its check"; tail -5 $(SHIFT_HOLD_SELFTEST)/shift_hold.log; exit 1; }
+	@echo "shift hold self-test: the edit's check caught the short chain: $$(grep -o 'shift hold: .*' $(SHIFT_HOLD_SELFTEST)/shift_hold.log)"
 
 # TIMING AS SIGN-OFF TIMES IT
 # The final layout is extracted again as sign-off extracts it, by OpenRCX in an openroad
@@ -753,7 +792,7 @@ ci:
 	$(MAKE) xcheck xcheck-selftest
 	$(MAKE) -O -j 3 $(foreach level,$(LEVELS),signoff-$(level))
 	$(MAKE) -O -j 2 flow-feeder flow-engine
-	$(MAKE) flow-detector ir-sources-check trim-selftest
+	$(MAKE) flow-detector ir-sources-check trim-selftest shift-hold-selftest
 	$(MAKE) eco slack-detector_eco eco-partitions
 	$(MAKE) -O -j 3 $(foreach level,$(LEVELS) detector_eco,verify-$(level)) eco-selftest eco-partitions-selftest
 	$(MAKE) flat-timing-selftest
