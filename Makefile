@@ -58,6 +58,13 @@ SIGNOFF_THREADS := 8
 # Levels whose routed database takes the post-route clock trim (flow/clock_trim.tcl) before fill.
 TRIM_LEVELS := detector
 
+# Levels whose routed database takes the post-route sizing (flow/setup_sizing.tcl) after the
+# clock trim: stronger buffers along the paths still under the setup floor at SS.
+SIZING_LEVELS      := detector
+SIZING_SETUP_FLOOR := 5.0
+SIZING_HOLD_MARGIN := 10.0
+SIZING_MAX_ENDS    := 40
+
 # Levels whose routed database takes the post-route shift-mode hold edit (flow/shift_hold.tcl)
 # before fill: delay cells ahead of the ends that an input port reaches under the margin at
 # the fast corner, in the shift mode.
@@ -151,6 +158,10 @@ endef
 .PHONY: FORCE all signoff ir-sources-check ci check-cases slack-selftest trim-selftest shift-hold-selftest $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
         cts-$(level) route-$(level) gds-$(level) views-$(level) check-$(level) image-$(level) signoff-$(level) early-$(level) slack-$(level) flow-$(level) verify-$(level) clean-$(level))
 FORCE:
+
+# Routed database of a level after its clock trim, and the one that goes to fill.
+trimmed_db  = $(if $(filter $(1),$(TRIM_LEVELS)),$(BUILD)/$(1)/trim/trim.odb,$(BUILD)/$(1)/route/route.odb)
+finished_db = $(if $(filter $(1),$(SIZING_LEVELS)),$(BUILD)/$(1)/sizing/sizing.odb,$(if $(filter $(1),$(SHIFT_HOLD_LEVELS)),$(BUILD)/$(1)/hold/shift_hold.odb,$(call trimmed_db,$(1))))
 
 define level_rules
 $(1)_SDC   := constraints/$(1)_func.sdc
@@ -249,8 +260,20 @@ $(BUILD)/$(1)/hold/shift_hold.odb: $(BUILD)/$(1)/hold/inputs.sum
 	  $$(PNR_RUN) flow/shift_hold.tcl > $$(@D)/shift_hold.log 2>&1 || { tail -20 $$(@D)/shift_hold.log; exit 1; }
 	@sed -n '/^delay cells/,/^$$$$/p' $$(@D)/shift_hold.rpt
 
+# POST-ROUTE SIZING (levels in SIZING_LEVELS): stronger buffers on the paths that are still
+# under the setup floor at SS after the trim.
+$(BUILD)/$(1)/sizing/inputs.sum: $$(call trimmed_db,$(1)) FORCE
+	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/setup_sizing.tcl,$(SIZING_SETUP_FLOOR) $(SIZING_HOLD_MARGIN) $(SIZING_MAX_ENDS) $(DONT_USE))
+
+$(BUILD)/$(1)/sizing/sizing.odb: $(BUILD)/$(1)/sizing/inputs.sum
+	@echo "post-route sizing of $(1)"
+	@$$($(1)_FLOW) WORK_DIR=$$(@D) ROUTED_DB=$$(call trimmed_db,$(1)) SIZING_SETUP_FLOOR=$(SIZING_SETUP_FLOOR) \
+	  SIZING_HOLD_MARGIN=$(SIZING_HOLD_MARGIN) SIZING_MAX_ENDS=$(SIZING_MAX_ENDS) \
+	  $$(PNR_RUN) flow/setup_sizing.tcl > $$(@D)/sizing.log 2>&1 || { tail -20 $$(@D)/sizing.log; exit 1; }
+	@sed -n '/^before/,$$$$p' $$(@D)/sizing.rpt
+
 # FILL AND PICTURE
-$(BUILD)/$(1)/route/final.def: $$(if $$(filter $(1),$(TRIM_LEVELS)),$(BUILD)/$(1)/trim/trim.odb,$$(if $$(filter $(1),$(SHIFT_HOLD_LEVELS)),$(BUILD)/$(1)/hold/shift_hold.odb,$(BUILD)/$(1)/route/route.odb))
+$(BUILD)/$(1)/route/final.def: $$(call finished_db,$(1))
 	@$$($(1)_FLOW) WORK_DIR=$$(@D) ROUTED_DB=$$< \
 	  $$(PNR_RUN) flow/finish.tcl > $$(@D)/finish.log 2>&1 || { tail -20 $$(@D)/finish.log; exit 1; }
 	@head -12 $$(@D)/final.rpt

@@ -235,6 +235,22 @@ cell ahead of bank 2 and one ahead of bank 3, each worth 22.8 ps at SS, and swap
 17 cells. Bank 1 (incoming setup 10.4 ps) got no cell, since its incoming hold at FF
 (20.3 ps) has no room for one; the swap took it to 25.4 ps.
 
+After the trim, the top goes through a post-route sizing (``flow/setup_sizing.tcl``,
+levels in ``SIZING_LEVELS``). The stage reads the flow's extraction. On every path
+still under 5 ps at SS, each buffer and inverter is tried at each stronger drive of
+its own family and threshold. Registers, port buffers and clock cells are left out.
+Each cell keeps the drive that gives the path's end the most slack, if that gains at
+least 0.5 ps. Only the resized cells are placed, every other cell locked, and only
+their nets are routed again. The stage fails if an end it worked on lost slack, or
+if the worst hold at FF fell under 10 ps. It was added when the top was built again
+on the feeder's edited views. That build's clock tree came out different (21,221
+cells against 21,178), and the engine 1 scan output ``scan_out[5]`` missed by 1.37
+ps at SS in the sign-off timing. The stage gave its two buffers and the two buffers
+of ``scan_out[3]`` BUFx6f and BUFx12f drives (flow reading -5.35 to +19.35 ps and
++5.00 to +36.30 ps), and the sign-off timing then read +1.06 ps worst setup at SS, on
+the spine hop into bank 3. The flow's extraction reads the spine hops up to 16 ps
+faster than sign-off, so the stage does not see that hop.
+
 The ring node's clock gate drives 58 registers in one column 80 um tall, and the tree
 builder leaves that gated net without a buffer. The flow gives such a net one BUFx12f
 for each run of at most 20 registers along the longer side of their box, each at the
@@ -262,6 +278,30 @@ timed with the clock trees as built. At the top the functional constraints hold
 ``shift`` constraints and repairs hold there (10 ps margin); in the build that
 introduced it, 135 endpoints were under that margin on placement estimates and the
 pass added 128 hold buffers.
+
+In a partition the shift mode's scan enable is a tester input whose minimum delay
+counts from the clock's mean arrival at the registers. The feeder's routed layout
+of 8ff304c has one former flop beside the ``scan_en`` port, on a clock leaf that
+arrives late, and its whole run missed hold there by 10.7 ps at FF. A shift-mode
+hold pass in the feeder's clock-tree stage fixed that, but it changed the feeder's
+timing views so much that the top's clock tree and repair came out different and
+its detailed routing no longer closed. The feeder's routed database therefore goes
+through a post-route shift-mode hold edit (``flow/shift_hold.tcl``, levels in
+``SHIFT_HOLD_LEVELS``) before fill. At FF in the shift mode, on the flow's
+extraction, every hold end under 10 ps that an input port reaches gets a chain of
+BUFx2 cells ahead of its pin. The stage assumes 7 ps a cell and allows at most
+four. Only the new cells are placed, every other cell locked, and only their nets
+are routed again. The stage then times the mode again. It fails if any end is under
+the margin, or if an end that it did not touch fell by more than 0.5 ps. ``make
+shift-hold-selftest`` plants an assumed step of 100 ps and must see the stage fail.
+It was seen failing with one cell, at +6.61 ps.
+
+On the routed feeder of 8ff304c the stage put three cells ahead of that flop's SE
+pin. The nearest free sites were 31 um east, at the south edge. The end went from
+-9.15 to +29.95 ps in the flow's reading. Beside the touched nets, the router moved
+one other wire. The timing views therefore changed slightly: the block's area rose
+by 0.22 um2, one output's pin capacitance changed by 0.001 fF, and a few table
+entries changed by 0.01 ps. The top was built again on them.
 
 Placement
 ---------
