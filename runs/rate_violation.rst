@@ -139,12 +139,77 @@ run kept every hold path (+4.27 ps), but its constraint check refused the budget
            at SS (min at most 0, max at least 3)
    SIGNOFF FAIL feeder (not signed off): 27 passed; failed: sdc
 
-The budget was taken out again. Three mends have now missed, each for a different
-reason, so the miss stands in ``signoff/pending`` as ``feeder:slack`` with its figure
-of -10.7 ps. One mend is untried: an edit of the routed feeder that adds delay on the
-enable's branch to that flop and touches no other wire, so that the timing views stay
-as they are. The engine's run passed (28 checks) and was not repeated, since nothing of
-the engine changed.
+The budget was taken out again, and the miss stood in ``signoff/pending`` as
+``feeder:slack`` with its figure of -10.7 ps. The engine's run passed (28 checks) and
+was not repeated, since nothing of the engine changed.
+
+The fourth mend edits the routed feeder. A post-route stage (``flow/shift_hold.tcl``,
+floorplan notes, Scan) times the shift mode at FF on the routed database and puts
+delay cells ahead of each end that an input port reaches under 10 ps. It places only
+the new cells and routes only their nets. It found the one end and put three BUFx2
+ahead of its SE pin, at the nearest free sites 31 um east:
+
+.. code-block:: text
+
+   before the edit (flow extraction): worst hold -9.15 ps, 12523 ends under 30.0 ps, the worst:
+        -9.15  g_lane[0].u_lane.u_former.branch[1]$_DFF_P_/SE <- scan_en
+   after the edit (flow extraction): worst hold 11.22 ps, 12523 ends under 30.0 ps, the worst:
+     edited end g_lane[0].u_lane.u_former.branch[1]$_DFF_P_/SE: 29.95 ps
+
+Beside the three new nets and the enable's net, the router moved one other wire (a
+scan-path net 31 um from the flop). The views could not stay byte for byte, since
+the block's area is in them. They changed by 0.22 um2 of area, 0.001 fF on one
+output's pin capacitance and 0.01 ps in a few table entries.
+
+The top was built again on those views from the tree stage on (its placement did not
+change). The tree came out different again, 21,221 cells at -22.27 ps against 21,178,
+but the global route stayed at 2,216 overflowing tracks after repair and detailed
+routing closed with no violation. In the sign-off timing, the engine 1 scan output
+``scan_out[5]`` then missed by 1.37 ps at SS:
+
+.. code-block:: text
+
+   g_engine[1].u_engine/scan_out[1] (engine)   490.92  702.04
+   rebuffer16897/Y (BUFx2_ASAP7_75t_SL)          36.28  738.32
+   rebuffer5187/Y (BUFx3_ASAP7_75t_SL)           39.56  777.88
+   scan_out[5] (out)                             11.38  789.26
+   data required time                                   787.89    slack -1.37
+
+A second post-route stage on the top (``flow/setup_sizing.tcl``, floorplan notes, Top
+clock) now tries stronger buffers of the same family along every path still under
+5 ps at SS in the flow's reading, places them with every other cell locked and routes
+their nets again. It resized four buffers on ``scan_out[5]`` and ``scan_out[3]``.
+
+==================================== ============ =============
+sign-off timing of the top (flow)    before        after sizing
+==================================== ============ =============
+func, SS, worst setup                -1.37 ps      +1.06 ps
+func, FF, worst hold                 +10.70 ps     +10.70 ps
+func, SS, worst hold                 +9.20 ps      +9.20 ps
+flow's final report, cells           27,189        27,189
+==================================== ============ =============
+
+The worst setup after sizing is the spine hop into bank 3
+(``g_engine[3].u_bank.out_data[105]``), which the flow's extraction reads up to 16 ps
+faster than sign-off, so the sizing stage does not see it. The FEC revision's stage on
+this base added and moved 266 of 27,189 cells (0.98%, limit 543), moved no clock wire,
+and its port floors held (a-priori inputs +13.48 ps setup at SS, +15.63 ps hold at
+FF).
+
+With the pending row taken out, the feeder's whole run on the edited layout passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS feeder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========== ========================= =============================================
+mode        worst hold (SS / TT / FF)  worst setup at SS
+=========== ========================= =============================================
+func        +29.8 / +18.5 / +12.2 ps   +9.0 ps (``taps_q[31]``)
+shift       +29.8 / +18.5 / +12.2 ps   +5,348 ps
+=========== ========================= =============================================
+
+The edited end keeps +28.06 ps of hold at FF in the shift mode.
 
 The FEC revision's stage, run on the new base, failed its own port floor with the
 plan of release 1.0: ``apr_llr[91]`` kept +7.71 ps of setup at SS against the 10 ps

@@ -46,15 +46,15 @@ engine,timed_endpoints,56859
 engine,wire_length_um,410908
 feeder,bench_latency_cycles,834
 feeder,bench_symbols_per_cycle,7
-feeder,cell_area_um2,13091.5
+feeder,cell_area_um2,13091.7
 feeder,core_area_um2,38902.9
 feeder,die_area_um2,39811.3
 feeder,excepted_endpoints,0
 feeder,exceptions,1
-feeder,hold_slack_ns,-0.010728
+feeder,hold_slack_ns,0.012187
 feeder,period_ns,0.741
 feeder,power_mw,89.5281
 feeder,setup_slack_ns,0.008998
 feeder,synth_cells,77246
 feeder,timed_endpoints,84851
-feeder,wire_length_um,701178
+feeder,wire_length_um,701179
