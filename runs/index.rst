@@ -340,3 +340,33 @@ partitions).
      - 0
      - 0
      - not run through sign-off; with either shift-mode hold pass in the feeder the top left 26,085 router violations
+   * - `rate_violation <rate_violation.rst>`__ (feeder after the shift-mode hold edit, c9ca8ca)
+     - feeder
+     - whole sign-off (``--record``)
+     - 77,246 synthesized, 88,212 routed (flow)
+     - +9.0
+     - 0
+     - +12.2 (FF); edited end +28.1 (FF, shift mode)
+     - n/a
+     - 0
+     - SIGNOFF PASS feeder, 28 passed
+   * - `mutants_fourth <mutants_fourth.rst>`__
+     - feeder
+     - bench mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4 survivors: 1 caught by a bench change, 1 equivalent, 2 unseen
+   * - `mutants_fifth <mutants_fifth.rst>`__
+     - detector
+     - bench mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7 survivors: none caught; 2 not exercised by any run, 5 unseen

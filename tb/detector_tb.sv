@@ -651,6 +651,12 @@ module detector_tb;
       end
       return;
     end
+    // The feeder ignores words on the pins before r + 4 (interface, Samples), so the junk goes
+    // on through r + 3. It keeps the data drawn above, to leave the random sequence as it was.
+    if (junk_in_reset && cycle <= reset_rise_cycle + 3) begin
+      smp_valid = 1'b1;
+      return;
+    end
     if (!core_running() || stream_plan.size() == 0)
       return;
     if (stream_plan[0] == PLAN_WORD_WHEN_LEGAL && breaks_rate(cycle, word_data.size() - 1, 1'b1))
@@ -1276,7 +1282,6 @@ module detector_tb;
     core_reset_release_request = 1'b1;
     while (!rst_n)
       @(posedge clk);
-    junk_in_reset = 1'b0;
   endtask
 
   task automatic ring_reset(int length);
