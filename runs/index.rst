@@ -370,3 +370,23 @@ partitions).
      - n/a
      - n/a
      - 7 survivors: none caught; 2 not exercised by any run, 5 unseen
+   * - `rate_violation <rate_violation.rst>`__ (top on the edited feeder, c9ca8ca)
+     - detector
+     - whole sign-off (``--record``), killed before its verdict
+     - 27,189 routed (flow)
+     - +1.00
+     - 0
+     - +9.17 (SS), +10.70 (FF)
+     - n/a
+     - 0
+     - 26 checks passed, then killed for lack of memory in the routing check; no verdict
+   * - `rate_violation <rate_violation.rst>`__ (same layouts)
+     - detector, flat
+     - flat timing with sign-off SPEFs, targets
+     - n/a
+     - -0.82 (``scan_in[3]`` into engine 0)
+     - -0.82
+     - +9.20
+     - n/a
+     - n/a
+     - flat timing FAIL at SS, targets PASS

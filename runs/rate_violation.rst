@@ -236,9 +236,44 @@ flows of every level through routing and GDS, the FEC revision's stage, equivale
 and scan flush of every routed netlist and of the revision, and every self-test. The
 commits after it change the pending row's text and documents only.
 
-Not run: whole sign-off of the base top and of the FEC revision, flat timing and the
-target checks with sign-off's parasitics, and a release. The feeder's draw of mutants
-on the new RTL left survivors 3 (``retire[1]`` of the write queue stuck at 0), 10
-(the former clock gate's test enable inverted), 23 (a sequencer's ``read_count[0]``
-inverted in its end compare) and 105 (``rst_prev`` stuck at 1 in the accept term),
-which have not been examined.
+The top's whole run at c9ca8ca (``--record``, -j 10) passed every check that it
+reached, 26 of them, and was killed after 9,838 s when the machine ran out of
+memory, in its routing check and before its verdict. A function check of the
+changed bench had been started beside it. The figures of its slack check:
+
+=========== ========================= ==============================================
+mode        worst hold (SS / TT / FF)  worst setup at SS
+=========== ========================= ==============================================
+func        +9.17 / +21.64 / +10.70 ps +1.00 ps (spine hop into bank 3,
+                                       ``g_engine[3].u_bank.out_data[105]``)
+shift       +9.17 / +21.64 / +10.70 ps +4,551.6 ps
+=========== ========================= ==============================================
+
+Its routing, levels and goals checks were then started alone (``--only``, -j 10, own folder).
+
+Flat timing on the new RTL, with sign-off's SPEFs of every level (the top's from
+that run), fails at SS by 0.82 ps, on ``scan_in[3]`` into engine 0's first scan
+flop in the mission mode:
+
+.. code-block:: text
+
+   465.83  465.83   clock network delay (propagated)
+   330.00  795.83 v input external delay
+    31.94  835.36 v rebuffer16884/Y (BUFx2_ASAP7_75t_SL)
+    36.63  871.99 v rebuffer7654/Y (BUFx2_ASAP7_75t_SL)
+    46.78  918.77 v rebuffer354/Y (BUFx2_ASAP7_75t_SL)
+    62.06  980.83 v g_engine_0_u_engine/hold7641/Y (BUFx4_ASAP7_75t_R)
+   ...                (three more hold buffers in the engine)
+   1102.67 data required time, 1103.49 data arrival time, slack -0.82
+
+The top times that input at +6.26 ps at the engine's pin, over the sizing stage's
+5 ps floor, so the stage left its three BUFx2. The capturing flop's clock arrives
+at 396.1 ps, 69.8 ps before that of the top's reference register, a spread that the
+engine's timing view does not carry. Flat hold is
++9.20 ps, the FF corner and the shift mode pass, and the spine hop into bank 3 keeps
++9.30 ps flat. ``make targets`` passes (SLVT: feeder 21.9%, engine 19.3%, top 25.8%;
+utilization 65.9% and 66.0%).
+
+Not run: the FEC revision's whole run and its flat timing on the new RTL, and a
+release. The mutant survivors of the new draws are examined in the fourth and fifth
+mutant runs.

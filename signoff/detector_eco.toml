@@ -76,8 +76,8 @@ keep = ["clock_tree", "logic", "ports", "outline", "pins", "pin_order"]
 except = ["ext_*"]
 reason = "FEC revision: the extrinsic pins move to the north edge, and only buffers and inverters change"
 
-# 2% of the base top's 26,625 standard cells at d18fba5 (taps, fill and partitions aside; sign-off's placed_cells of the base's whole run)
+# 2% of the base top's 27,189 standard cells at c9ca8ca (taps, fill and partitions aside, as the FEC revision's stage counts them)
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 532
+max = 543

@@ -11,7 +11,7 @@ partitions.
 
 ![detector after routing](runs/images/detector_routed.png)
 
-**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL the engine passes sign-off with its layout unchanged, the feeder's whole run misses one hold path in the shift mode (pending row `feeder:slack`, three mends missed), and the base top and the FEC revision have not been through a whole run. Release 1.0 stays the last signed-off release, of the RTL before 8ff304c.**
+**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL the engine and the feeder pass sign-off (SIGNOFF PASS), the feeder after a post-route edit of its shift-mode hold; the top's whole run passed every check that it reached before it was killed for lack of memory, so it has no verdict, and the FEC revision has had no whole run. Release 1.0 stays the last release, of the RTL before 8ff304c.**
 
 - Rate violations (8ff304c, [record](runs/rate_violation.rst)): a sub-block whose
   turn comes less than 512 cycles after its slot's last launch is skipped and counted,
@@ -21,27 +21,41 @@ partitions.
   and dropped spans). Two new bench runs hold five cases, and both fail on the RTL
   before the fix.
 - Whole runs on the new RTL (`--record`, figures in `runs/signoff.csv`): SIGNOFF PASS
-  engine (28 checks, layout byte for byte that of release 1.0); SIGNOFF FAIL feeder on
-  slack alone (27 checks passed): hold -10.7 ps at FF in the shift mode from `scan_en`
-  to a former flop beside its port, setup +9.0 ps at SS. Two shift-mode hold passes
-  in the feeder's flow mended it but moved the feeder's timing views enough that the
-  top's detailed routing no longer closed, and a 15 ps budget on the enable, which
-  the block's flat timing covers, is refused by sign-off's constraint check; all
-  three were taken out. An edit of the routed feeder that keeps its views is
-  untried.
-- The top on the new feeder, in the flow: 27,205 cells, +17.14 ps setup and +12.27 ps
-  hold, no router violation. The FEC revision's stage on it passes its own checks
-  (ports above their floors, setup +12.13 ps at SS and hold +10.35 ps at FF timed as
-  sign-off times it) after two changes to the stage: a hold buffer fed over a long
-  wire is counted at the quickest delay of its run, and the clock arrival tolerance
-  is 1.0 ps ([FEC revision ECO note](doc/eco.rst)).
+  engine (28 checks, layout byte for byte that of release 1.0); SIGNOFF PASS feeder
+  (28 checks, run at c9ca8ca): setup +9.0 ps at SS, hold +12.2 ps at FF. The feeder's
+  first run missed hold by 10.7 ps at FF in the shift mode, from `scan_en` to a former
+  flop beside its port. Three mends missed (two shift-mode hold passes in the
+  feeder's flow, which moved its timing views so far that the top no longer routed,
+  and a budget on the enable, which sign-off's constraint check refuses). The fourth,
+  a post-route edit of the routed feeder (`flow/shift_hold.tcl`), put three BUFx2
+  ahead of that pin (+28.1 ps at sign-off) and moved one other wire.
+- The top on the edited feeder: its clock tree and repair came out different, and
+  `scan_out[5]` missed by 1.37 ps at SS in the flow's sign-off timing. A post-route
+  sizing (`flow/setup_sizing.tcl`) gave four buffers stronger drives. The top's
+  whole run (`--record`, -j 10, at c9ca8ca) then passed every check that it reached,
+  26 of them: setup +1.00 ps at SS on the spine hop into bank 3, hold +9.17 ps (SS)
+  and +10.70 ps (FF), DRC, LVS, IR, clocks and the bench included. After 9,838 s the
+  machine ran out of memory, because a function check of the changed bench had been
+  started beside it, and the run was killed in its routing check, before its
+  verdict. Its routing, levels and goals checks were then started alone (`--only`); see below. The top therefore has no SIGNOFF PASS on the new RTL.
+- Mutant survivors of the feeder's draw on the new RTL (3, 10, 23, 105) were
+  examined ([fourth record](runs/mutants_fourth.rst)). Survivor 105 (`rst_prev`
+  stuck at 1, the feeder takes the word at r + 3 after a core reset) was a gap in the
+  bench: the bench now keeps its junk words on through r + 3, which the interface
+  says are ignored (Samples), and five runs fail on the mutant. The other three keep
+  their earlier verdicts. The top's draw left seven survivors
+  ([fifth record](runs/mutants_fifth.rst)), none of them a gap in the bench. Two of
+  them (15 and 103, a reset write of one array element disabled) are exercised by no
+  run, since no run resets the core while that element is set; after such a reset
+  15 shows only through an RTL assertion.
 - Release 1.0 ([record](runs/release_1_0.rst)): one `make signoff
   SIGNOFF_FLAGS=--release` on a clean clone of ac77040 gave SIGNOFF PASS at every
   level of both revisions, every figure equal to the record of that time.
 
-Figures name their run. In the table below, whole-run, flat-timing and target figures
-of the top and of the FEC revision come from release 1.0 (RTL before 8ff304c); the
-feeder's and engine's come from the whole runs on the new RTL where so marked.
+Figures name their run. In the table below, figures marked "new RTL" come from the
+runs at c9ca8ca (whole runs, flat timing, targets) and those of the FEC revision
+from release 1.0 (RTL before 8ff304c) unless marked; IR drop, power and the
+remaining rows are release 1.0's.
 Figures that rest on the SRAMs' single-corner timing views (the partitions' timing,
 and through their views the top's) or on the macro power of the requirements (power
 and IR drop) are estimates.
@@ -50,16 +64,16 @@ and IR drop) are estimates.
 
 | target | required | measured | where |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | whole runs on the new RTL: engine +23.7 ps setup, +12.3 ps hold; feeder +9.0 ps setup, hold -10.7 ps at FF in the shift mode on one endpoint (pending `feeder:slack`). Release 1.0: feeder +17.3 / +11.6 ps, top +23.6 / +7.2 ps (estimates, SRAM views); flat timing (sign-off SPEFs of every level) +17.06 ps setup at SS, +7.20 ps hold at FF, spine hops feeder to bank +32.7 ps or more, bank to engine +86.8 ps or more (SS), hold on both hops +82.1 ps or more (FF). FEC revision: top +10.24 ps setup at SS (a-priori input `apr_llr[51]`), +7.17 ps hold at FF (sign-off); flat +6.25 ps setup at SS, +7.20 ps hold at FF | [release](runs/release_1_0.rst), [FEC revision](runs/eco_revision.rst) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | whole runs on the new RTL: engine +23.7 ps setup, +12.3 ps hold; feeder +9.0 ps setup, +12.2 ps hold (FF); top (run killed before its verdict, slack item passed) +1.00 ps setup at SS (spine hop into bank 3), +9.17 ps hold (SS), +10.70 ps (FF). Flat timing on the new RTL (sign-off SPEFs): -0.82 ps setup at SS on `scan_in[3]` into engine 0 (open), +9.20 ps hold, spine hops feeder to bank +9.30 ps or more (SS). Release 1.0: feeder +17.3 / +11.6 ps, top +23.6 / +7.2 ps, flat +17.06 / +7.20 ps; FEC revision top +10.24 / +7.17 ps, flat +6.25 / +7.20 ps. Partition timing rests on the SRAMs' single-corner views (estimates) | [rate violations](runs/rate_violation.rst), [release](runs/release_1_0.rst), [FEC revision](runs/eco_revision.rst) |
 | FEC-side port budgets | 330 ps (base), 405 ps (FEC revision) | worst port slack at SS / FF: base a-priori inputs +29.11 / +20.64 ps, extrinsic outputs +177.83 / +62.33 ps; FEC revision +10.24 / +12.81 ps and +130.44 / +66.65 ps (`make eco-ports`) | [FEC revision](runs/eco_revision.rst) |
-| ECO after netlist freeze | at most 2% of the top's instances added or moved, clock tree frozen, equivalent to the base RTL | 10 added, 263 moved: 273 of 26,625 (1.03%, limit 532), sign-off goal `eco_cells` passes; [frozen] clock tree, logic, ports, outline, pins and pin order: 0 changes outside the 198 `ext_*` pins; routed netlist EQUIVALENT to the base RTL and 12 scan chains flushed (release run and CI) | [FEC revision](runs/eco_revision.rst) |
+| ECO after netlist freeze | at most 2% of the top's instances added or moved, clock tree frozen, equivalent to the base RTL | new RTL, FEC revision stage (flow): 3 added, 263 moved, 266 of 27,189 (0.98%, limit 543), clock cells and sinks unchanged, 0 of 306 clock wires moved; its whole run not done. Release 1.0: 273 of 26,625 (1.03%, limit 532), sign-off goal `eco_cells` passes, [frozen] items pass, EQUIVALENT, 12 chains flushed | [FEC revision](runs/eco_revision.rst) |
 | throughput | 7 symbols per cycle | 7.000 | bench run `workload`, whole runs on the new RTL |
 | latency, sample to extrinsic | at most 900 cycles | 834 (worst, on the launch timeout) | bench run `workload` |
 | utilization of the partitions | 66% | feeder 65.99%, engine 65.96% (routed) | [routing](runs/routing_first.rst) |
-| SLVT share per level | at most 35% | routed: feeder 20.1%, engine 19.3%, top 26.3% (`make targets`, release run); FEC revision passes `make targets-detector_eco` | [release](runs/release_1_0.rst) |
+| SLVT share per level | at most 35% | new RTL, routed: feeder 21.9%, engine 19.3%, top 25.8% (`make targets`); release 1.0: feeder 20.1%, top 26.3%, FEC revision passes `make targets-detector_eco` | [release](runs/release_1_0.rst) |
 | channels between partitions | at most 10 um | 9.990 um, 4 channels, from 5e41f30 (10.038 um on every earlier layout, passed by a check that allowed a site's width) | [record](runs/top_channel_offsets.rst) |
 | outlines | block 1.6:1, feeder 1:2, engine 1:1.5 | 712.4 x 446.9 um (1.59:1), 141.6 x 281.1 um (1:1.98), 129.1 x 192.5 um (1:1.49), both revisions | [floorplan](doc/floorplan.rst) |
-| size | about 320,000 instances | 296,866 synthesized cells at release 1.0 (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 26,625 (FEC revision 26,516). New RTL: feeder 77,246 synthesized (sign-off's count), 88,209 routed; top 27,205 in the flow | [runs](runs/index.rst) |
+| size | about 320,000 instances | 296,866 synthesized cells at release 1.0 (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 26,625 (FEC revision 26,516). New RTL: feeder 77,246 synthesized (sign-off's count), 88,212 routed; top 27,189 routed (`make targets`) | [runs](runs/index.rst) |
 | clock skew and clock-pin slew | sign-off limits | every level passes (top: 16 of 16 items, both revisions); insertion across levels passes `make targets` | [release](runs/release_1_0.rst) |
 | router DRC, sign-off DRC and LVS | clean | every level passes, both revisions; DRC on the deck's sample windows, LVS traces metal to the cells' pins (the kit has no LVS deck); 0 router markers | [release](runs/release_1_0.rst) |
 | static IR drop | at most 3% per rail (1.5% per level) | estimates (macro power of the requirements): top VDD 1.36%, VSS 1.43%; engine 1.02% / 1.04% and feeder 0.57% / 0.59%, fed at the top's M7 crossings; top plus partition per rail: VDD 2.38% (engine) and 1.93% (feeder), VSS 2.47% and 2.02%; FEC revision top VDD 1.36%, VSS 1.43% at 316.5 mW | [release](runs/release_1_0.rst) |
@@ -81,42 +95,57 @@ runs fed at the top's M7 crossings, timing as sign-off times it in the flow
 revision's plan, review, scripted stage with its self-test, flat timing, targets and
 partition hashes, release 1.0: one `make signoff` from a clean checkout of ac77040
 with SIGNOFF PASS at every level of both revisions, each run with `--release`, and
-the rules after a rate violation in the specification, the feeder's RTL and the bench.
+the rules after a rate violation in the specification, the feeder's RTL and the bench,
+and on the new RTL the engine's and the feeder's SIGNOFF PASS, the feeder's
+post-route shift-mode hold edit and the top's post-route sizing, each scripted with
+its checks (the edit with a self-test), and the examination of the new draws'
+mutant survivors.
 
 Open:
-- Sign-off of the new RTL: the feeder's shift-mode hold miss (`feeder:slack`, -10.7
-  ps at FF on one endpoint, [record](runs/rate_violation.rst)), then
-  whole runs of the base top and of the FEC revision, flat timing, targets and a
-  release. The top's south corridor is near its capacity: any change of the
-  feeder's timing views so far has moved the top's clock tree and repair enough to
-  leave thousands of router violations there ([record](runs/rate_violation.rst)).
-- The feeder's mutant draw on the new RTL (whole run above) passed with survivors 3
-  (write queue `retire[1]` stuck at 0), 10 (former clock gate's test enable
-  inverted), 23 (a sequencer's `read_count[0]` inverted in the end compare) and 105
-  (`rst_prev` stuck at 1 in the accept term); they have not been examined.
+- FEC revision on the new RTL: its stage passes its own checks (266 of 27,189 cells
+  added or moved, limit 543; ports above their floors; setup +1.06 ps at SS and hold
+  +9.20 ps at FF timed as sign-off times it), but its whole run, flat timing and
+  hand-off views were not run on the new RTL.
+- Flat timing of the base on the new RTL (sign-off SPEFs of every level, the top's
+  from its killed run) fails at SS by 0.82 ps: `scan_in[3]` into engine 0's first
+  scan flop in the mission mode (and `scan_in[7]` into engine 2), through three
+  BUFx2 at the top and four hold buffers in the engine. The top's own timing keeps
+  +6.26 ps on that input at the engine's pin, above the sizing stage's 5 ps floor,
+  so the stage left it. The FF corner and the shift mode pass; the spine hop into
+  bank 3 keeps +9.30 ps flat. `make targets` passes.
+- Release on the new RTL: not run. Release 1.0 (ac77040) is of the RTL before 8ff304c.
+- The top's thinnest setup is the spine hop into bank 3
+  (`g_engine[3].u_bank.out_data[105]`, +1.00 ps at SS), which the flow's extraction reads up
+  to 16 ps faster than sign-off, so neither the routed repair nor the post-route sizing
+  sees it.
+- The top's layout follows the feeder's timing views closely: each change of the
+  views so far changed its clock tree and repair (twice so far that detailed routing
+  no longer closed in the south corridor), and the top built on the edited feeder
+  needed the post-route sizing of two scan outputs ([record](runs/rate_violation.rst)).
+- The whole runs of every level used the bench before 75fd1e9, which keeps junk
+  samples on through r + 3 after a core reset. On the changed bench, sign-off's
+  function checks of the feeder and of the top (`--only`) were run; CI runs them at
+  every level.
+- No bench run resets the core while an a-priori word or a write-queue entry is in
+  flight, so two of the top's mutants (15 and 103) are not exercised; after such a
+  reset 15 shows only through an RTL assertion ([fifth record](runs/mutants_fifth.rst)).
 - The flow's timer reads output ports 17 to 57 ps worse than sign-off, whose timer
   takes the other reference edge on outputs ([record](runs/flow_timing_alignment.rst)).
 - The clock-tree stage's absolute arrivals are 16 to 24 ps pessimistic (46 ps on the
   north risers); offsets hold within 8 ps ([record](runs/top_clock_estimate.rst)).
 - The clock trim's VT swap now takes over a thousand cells, since its 25 ps margin
   dates from the flow's own extraction.
-- The top's thinnest hold is the ring's input `ring_in_data[14]` at +7.2 ps (FF, both
-  revisions); the a-priori inputs keep +20.6 ps in the base and +12.8 ps in the FEC
-  revision, which removed hold buffers there.
-- In the FEC revision the a-priori inputs keep +10.24 ps of setup at SS (sign-off),
-  the low end of the 10 to 15 ps aim.
 - The feeder is about twice the planned 40,000 instances.
-- Mutant survivors: of the 20 examined, 3 are now caught by bench runs added for
-  them, 1 is seen only through an RTL assertion, 2 are equivalent, 2 need an input
-  that the interface forbids (a core reset shorter than 64 cycles, a sample word
-  inside the reset wait), 1 needs scan chains, which the RTL does not have, and 11
-  change no output under legal use ([second](runs/mutants_second.rst) and
-  [third](runs/mutants_third.rst) records).
+- Mutant survivors of the release-1.0 draws: of the 20 examined, 3 are now caught by
+  bench runs added for them, 1 is seen only through an RTL assertion, 2 are
+  equivalent, 2 need an input that the interface forbids (a core reset shorter than
+  64 cycles, a sample word inside the reset wait), 1 needs scan chains, which the RTL
+  does not have, and 11 change no output under legal use ([second](runs/mutants_second.rst)
+  and [third](runs/mutants_third.rst) records). The draws on the new RTL are in the
+  [fourth](runs/mutants_fourth.rst) and [fifth](runs/mutants_fifth.rst) records.
 - CI took 66 minutes for 72a23a9 on a machine shared with whole sign-off runs
   ([record](runs/ci_clean_checkout.rst)), and 87 minutes for 5e07ab0 (`.ci/run` on a
   clean clone with an empty environment and HOME, exit 0) beside a feeder whole run.
-- Mutant survivors listed above are those of the release-1.0 draws; the feeder's draw
-  on the new RTL has its own (below).
 
 ## RTL freeze
 
@@ -136,7 +165,8 @@ function checks (design, bench, coverage, mutants), the four-state reset
 check, every level through routing and GDS with the floorplan check, sign-off's
 early checks and a check that every negative slack stands in
 `signoff/pending`, a check that the committed IR feed points match the built
-layouts, the self-test of the top's post-route clock trim, the FEC revision's stage
+layouts, the self-tests of the top's post-route clock trim and of the feeder's post-route
+shift-mode hold edit, the FEC revision's stage
 on the routed top with its slack check and partition hashes, the equivalence and
 scan flush of every routed netlist and of the FEC revision, the ECO stage's and the
 partition check's self-tests, and the flat-timing self-test. Each of the project's
