@@ -124,8 +124,9 @@ Open:
   needed the post-route sizing of two scan outputs ([record](runs/rate_violation.rst)).
 - The whole runs of every level used the bench before 75fd1e9, which keeps junk
   samples on through r + 3 after a core reset. On the changed bench, sign-off's
-  function checks of the feeder and of the top (`--only`) were run; CI runs them at
-  every level.
+  function checks of the feeder passed (`--only`, mutants 27 of 30, control 20 of
+  20); those of the top passed bench (16 of 16 items) and coverage, and its mutant
+  check was stopped unfinished. CI runs them at every level.
 - No bench run resets the core while an a-priori word or a write-queue entry is in
   flight, so two of the top's mutants (15 and 103) are not exercised; after such a
   reset 15 shows only through an RTL assertion ([fifth record](runs/mutants_fifth.rst)).
