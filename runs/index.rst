@@ -379,7 +379,7 @@ partitions).
      - +9.17 (SS), +10.70 (FF)
      - n/a
      - 0
-     - 26 checks passed, then killed for lack of memory in the routing check; no verdict
+     - 26 checks passed, then killed for lack of memory in the routing check; no verdict; routing and levels then passed alone (``--only``)
    * - `rate_violation <rate_violation.rst>`__ (same layouts)
      - detector, flat
      - flat timing with sign-off SPEFs, targets

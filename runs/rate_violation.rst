@@ -249,7 +249,19 @@ func        +9.17 / +21.64 / +10.70 ps +1.00 ps (spine hop into bank 3,
 shift       +9.17 / +21.64 / +10.70 ps +4,551.6 ps
 =========== ========================= ==============================================
 
-Its routing, levels and goals checks were then started alone (``--only``, -j 10, own folder).
+Its routing, levels and goals checks were then run alone (``--only``, -j 10, own
+folder):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 4013 s
+   PASS  levels       2 of 2 items passed, 1 s
+   ERROR goals        0 of 3 items passed, 0 s
+           error bench_symbols_per_cycle: this run measured no figure bench_symbols_per_cycle; ...
+   SIGNOFF FAIL detector (not signed off): 2 passed; failed: goals; not run: lock, design, ...
+
+The goals need the bench's and the size check's figures, which that run does not
+measure, so they were not judged. The whole run's bench item had passed.
 
 Flat timing on the new RTL, with sign-off's SPEFs of every level (the top's from
 that run), fails at SS by 0.82 ps, on ``scan_in[3]`` into engine 0's first scan

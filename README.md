@@ -37,7 +37,7 @@ partitions.
   and +10.70 ps (FF), DRC, LVS, IR, clocks and the bench included. After 9,838 s the
   machine ran out of memory, because a function check of the changed bench had been
   started beside it, and the run was killed in its routing check, before its
-  verdict. Its routing, levels and goals checks were then started alone (`--only`); see below. The top therefore has no SIGNOFF PASS on the new RTL.
+  verdict. Its routing and levels checks were then run alone (`--only`, own folder) and passed (routing 6 of 6 items, 0 router violations); goals could not be judged in that run, which measures no bench or size figure. The top therefore has no SIGNOFF PASS on the new RTL.
 - Mutant survivors of the feeder's draw on the new RTL (3, 10, 23, 105) were
   examined ([fourth record](runs/mutants_fourth.rst)). Survivor 105 (`rst_prev`
   stuck at 1, the feeder takes the word at r + 3 after a core reset) was a gap in the
