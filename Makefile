@@ -170,6 +170,10 @@ $(1)_FLOW  := LEVEL=$(1) TOP=$$($(1)_TOP) FLOW_SETTINGS=flow/settings/$(1).json 
               BLOCK_LEFS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef)" \
               BLOCK_LIBS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_slow.lib)" \
               FAST_BLOCK_LIBS="$$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_fast.lib)"
+# The partitions' views that the stages of a level read, whose content counts in each stamp
+# from placement on: a level's timing-driven placement, tree and repairs follow them.
+$(1)_VIEW_FILES := $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block).lef \
+              $$(foreach corner,$(CORNERS),$(BUILD)/$$(block)/views/$$(block)_$$(corner).lib))
 
 synth-$(1): $(BUILD)/$(1)/synth/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan/floorplan.odb
@@ -206,7 +210,7 @@ $(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sum
 
 # PLACEMENT
 $(BUILD)/$(1)/place/inputs.sum: $(BUILD)/$(1)/floorplan/floorplan.odb FORCE
-	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl,)
+	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $$($(1)_VIEW_FILES),)
 
 $(BUILD)/$(1)/place/placed.def: $(BUILD)/$(1)/place/inputs.sum
 	@echo "placement of $(1)"
@@ -218,7 +222,7 @@ $(BUILD)/$(1)/place/placed.def: $(BUILD)/$(1)/place/inputs.sum
 # CLOCK TREE
 $(BUILD)/$(1)/cts/inputs.sum: $(BUILD)/$(1)/place/placed.def FORCE
 	$$(call stamp,$$< $$($(1)_SDC) $$($(1)_SHIFT_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/clock_trunk.tcl \
-	  $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/views/$$(block)_fast.lib),$(FAST_LIBS))
+	  $$($(1)_VIEW_FILES),$(FAST_LIBS))
 
 $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sum
 	@echo "clock tree of $(1)"
@@ -228,7 +232,7 @@ $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sum
 
 # ROUTING AND FILL
 $(BUILD)/$(1)/route/inputs.sum: $(BUILD)/$(1)/cts/cts.odb FORCE
-	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/route.tcl flow/finish.tcl,)
+	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/route.tcl flow/finish.tcl $$($(1)_VIEW_FILES),)
 
 $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sum
 	@echo "routing of $(1)"
@@ -239,7 +243,7 @@ $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sum
 # POST-ROUTE CLOCK TRIM (levels in TRIM_LEVELS): later clocks for the register groups whose
 # incoming hop is short of the margin, placed and routed on the routed database.
 $(BUILD)/$(1)/trim/inputs.sum: $(BUILD)/$(1)/route/route.odb FORCE
-	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/clock_trim.tcl,)
+	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/clock_trim.tcl $$($(1)_VIEW_FILES),)
 
 $(BUILD)/$(1)/trim/trim.odb: $(BUILD)/$(1)/trim/inputs.sum
 	@echo "post-route clock trim of $(1)"
@@ -251,7 +255,7 @@ $(BUILD)/$(1)/trim/trim.odb: $(BUILD)/$(1)/trim/inputs.sum
 # ends that an input port reaches under the margin in the shift mode at the fast corner,
 # placed and routed on the routed database.
 $(BUILD)/$(1)/hold/inputs.sum: $(BUILD)/$(1)/route/route.odb FORCE
-	$$(call stamp,$$< $$($(1)_SHIFT_SDC) flow/settings/$(1).json flow/setup.tcl flow/shift_hold.tcl,$(SHIFT_HOLD_CELL) $(SHIFT_HOLD_STEP) $(SHIFT_HOLD_MARGIN) $(SHIFT_HOLD_MAX) $(FAST_LIBS) $(MACRO_LIBS))
+	$$(call stamp,$$< $$($(1)_SHIFT_SDC) flow/settings/$(1).json flow/setup.tcl flow/shift_hold.tcl $$($(1)_VIEW_FILES),$(SHIFT_HOLD_CELL) $(SHIFT_HOLD_STEP) $(SHIFT_HOLD_MARGIN) $(SHIFT_HOLD_MAX) $(FAST_LIBS) $(MACRO_LIBS))
 
 $(BUILD)/$(1)/hold/shift_hold.odb: $(BUILD)/$(1)/hold/inputs.sum
 	@echo "post-route shift-mode hold edit of $(1)"
@@ -263,7 +267,7 @@ $(BUILD)/$(1)/hold/shift_hold.odb: $(BUILD)/$(1)/hold/inputs.sum
 # POST-ROUTE SIZING (levels in SIZING_LEVELS): stronger buffers on the paths that are still
 # under the setup floor at SS after the trim.
 $(BUILD)/$(1)/sizing/inputs.sum: $$(call trimmed_db,$(1)) FORCE
-	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/setup_sizing.tcl,$(SIZING_SETUP_FLOOR) $(SIZING_HOLD_MARGIN) $(SIZING_MAX_ENDS) $(DONT_USE))
+	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/setup_sizing.tcl $$($(1)_VIEW_FILES),$(SIZING_SETUP_FLOOR) $(SIZING_HOLD_MARGIN) $(SIZING_MAX_ENDS) $(DONT_USE))
 
 $(BUILD)/$(1)/sizing/sizing.odb: $(BUILD)/$(1)/sizing/inputs.sum
 	@echo "post-route sizing of $(1)"
