@@ -59,9 +59,11 @@ SIGNOFF_THREADS := 8
 TRIM_LEVELS := detector
 
 # Levels whose routed database takes the post-route sizing (flow/setup_sizing.tcl) after the
-# clock trim: stronger buffers along the paths still under the setup floor at SS.
+# clock trim: stronger buffers along the paths still under the setup floor at SS. The floor
+# is 10 ps because the top, timed on the engine's view, read a scan input at +6.26 ps at the
+# engine's pin where flat timing of the same layout read -0.82 ps.
 SIZING_LEVELS      := detector
-SIZING_SETUP_FLOOR := 5.0
+SIZING_SETUP_FLOOR := 10.0
 SIZING_HOLD_MARGIN := 10.0
 SIZING_MAX_ENDS    := 40
 
@@ -232,7 +234,7 @@ $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sum
 
 # ROUTING AND FILL
 $(BUILD)/$(1)/route/inputs.sum: $(BUILD)/$(1)/cts/cts.odb FORCE
-	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/route.tcl flow/finish.tcl $$($(1)_VIEW_FILES),)
+	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/route.tcl flow/markers.tcl flow/finish.tcl $$($(1)_VIEW_FILES),)
 
 $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sum
 	@echo "routing of $(1)"
@@ -243,7 +245,7 @@ $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sum
 # POST-ROUTE CLOCK TRIM (levels in TRIM_LEVELS): later clocks for the register groups whose
 # incoming hop is short of the margin, placed and routed on the routed database.
 $(BUILD)/$(1)/trim/inputs.sum: $(BUILD)/$(1)/route/route.odb FORCE
-	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/clock_trim.tcl $$($(1)_VIEW_FILES),)
+	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/clock_trim.tcl flow/markers.tcl $$($(1)_VIEW_FILES),)
 
 $(BUILD)/$(1)/trim/trim.odb: $(BUILD)/$(1)/trim/inputs.sum
 	@echo "post-route clock trim of $(1)"
@@ -267,7 +269,7 @@ $(BUILD)/$(1)/hold/shift_hold.odb: $(BUILD)/$(1)/hold/inputs.sum
 # POST-ROUTE SIZING (levels in SIZING_LEVELS): stronger buffers on the paths that are still
 # under the setup floor at SS after the trim.
 $(BUILD)/$(1)/sizing/inputs.sum: $$(call trimmed_db,$(1)) FORCE
-	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/setup_sizing.tcl $$($(1)_VIEW_FILES),$(SIZING_SETUP_FLOOR) $(SIZING_HOLD_MARGIN) $(SIZING_MAX_ENDS) $(DONT_USE))
+	$$(call stamp,$$< $$($(1)_SDC) flow/settings/$(1).json flow/setup.tcl flow/corners.tcl flow/setup_sizing.tcl flow/markers.tcl $$($(1)_VIEW_FILES),$(SIZING_SETUP_FLOOR) $(SIZING_HOLD_MARGIN) $(SIZING_MAX_ENDS) $(DONT_USE))
 
 $(BUILD)/$(1)/sizing/sizing.odb: $(BUILD)/$(1)/sizing/inputs.sum
 	@echo "post-route sizing of $(1)"

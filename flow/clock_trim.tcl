@@ -17,6 +17,7 @@
 # extraction and fails if the change took out_setup or in_hold under its margin.
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] markers.tcl]
 
 read_db $::env(ROUTED_DB)
 set ::clock_tree_built 1
@@ -208,6 +209,7 @@ if {[llength $new_cells] > 0} {
   }
   global_route -end_incremental
   detailed_route -output_drc $work_dir/drc.rpt -verbose 1
+  clear_markers $work_dir/drc.rpt 2 "clock trim"
 
   # The port budgets were set from the clocks as they stood when the SDC was read, so the
   # SDC is read again on the edited clocks, and the wires extracted after it.

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] markers.tcl]
 
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
@@ -126,6 +127,9 @@ report_stage detailed_route $work_dir/detailed_route.rpt
 # repair works on the extracted wires and routes its changes again.
 repair_routed_timing -setup_margin [setting route routed_setup_margin] \
   -hold_margin [setting route routed_hold_margin] -extract_args [list -ext_model_file $extraction_rules] -route_args [list -output_drc $work_dir/drc.rpt]
+# The repair's last routing can leave a marker that its router counts as fixed (a wire
+# hemmed in beside a partition's blockage): the nets named are routed again.
+clear_markers $work_dir/drc.rpt 2 routing
 foreach keepout $pin_keepouts {
   odb::dbObstruction_destroy $keepout
 }

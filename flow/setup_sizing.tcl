@@ -6,10 +6,13 @@
 # own family and threshold, and keeps the one that gives the path's end the most slack,
 # if that gains at least 0.5 ps. The trial times the cells on the wires as extracted, so
 # the new cells are then placed with every other cell locked, their nets routed again and
-# the design extracted again. The stage fails if an end it worked on lost slack, or if the
-# worst hold at FF fell under the hold margin; ends still under the floor are reported.
+# the design extracted again. Nets named by a router marker are routed again (at most two
+# rounds, flow/markers.tcl). The stage fails on a marker left after that, if an end it
+# worked on lost slack, or if the worst hold at FF fell under the hold margin; ends still
+# under the floor are reported.
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] markers.tcl]
 
 read_db $::env(ROUTED_DB)
 set ::clock_tree_built 1
@@ -168,17 +171,16 @@ foreach item $ends {
 
 # EDITS
 # The trial sizes are taken back and applied again inside an incremental route, so that
-# the router knows which nets changed.
-if {[dict size $plan] > 0} {
-  dict for {name masters} $plan {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $masters 0]] 0]
-  }
+# the router knows which nets changed. Only the cells of the change move: every other
+# cell is locked while the placer legalises them.
+proc apply_sizes {changes} {
+  global block
   dict for {layer adjustment} [setting route layer_adjustments] {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
   set touched {}
-  dict for {name masters} $plan {
+  dict for {name masters} $changes {
     replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $masters 1]] 0]
     foreach iterm [[$block findInst $name] getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
@@ -186,11 +188,9 @@ if {[dict size $plan] > 0} {
       }
     }
   }
-
-  # Only the resized cells move: every other cell is locked while the placer legalises them.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $plan [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changes [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -200,7 +200,6 @@ if {[dict size $plan] > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement
-
   foreach net [lsort -unique $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -208,11 +207,16 @@ if {[dict size $plan] > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $work_dir/drc.rpt -verbose 1
-  if {[file exists $work_dir/drc.rpt] && [file size $work_dir/drc.rpt] > 0} {
-    close $report
-    error "sizing: the router left markers in drc.rpt"
+  detailed_route -output_drc $::work_dir/drc.rpt -verbose 1
+}
+
+if {[dict size $plan] > 0} {
+  dict for {name masters} $plan {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $masters 0]] 0]
   }
+  apply_sizes $plan
+
+  clear_markers $work_dir/drc.rpt 2 sizing
 
   # CHECK
   read_timing_setup
