@@ -157,7 +157,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: FORCE all signoff ir-sources-check ci check-cases slack-selftest trim-selftest shift-hold-selftest $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
+.PHONY: FORCE all signoff ir-sources-check ci check-cases slack-selftest trim-selftest shift-hold-selftest markers-selftest $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) \
         cts-$(level) route-$(level) gds-$(level) views-$(level) check-$(level) image-$(level) signoff-$(level) early-$(level) slack-$(level) flow-$(level) verify-$(level) clean-$(level))
 FORCE:
 
@@ -470,6 +470,22 @@ shift-hold-selftest: $(BUILD)/feeder/route/route.odb
 	@grep -q "shift hold: .*under the margin" $(SHIFT_HOLD_SELFTEST)/shift_hold.log || \
 	  { echo "shift hold self-test: the edit failed, but not on its check"; tail -5 $(SHIFT_HOLD_SELFTEST)/shift_hold.log; exit 1; }
 	@echo "shift hold self-test: the edit's check caught the short chain: $$(grep -o 'shift hold: .*' $(SHIFT_HOLD_SELFTEST)/shift_hold.log)"
+
+# ROUTER MARKER CHECK SELF-TEST
+# The marker check (flow/markers.tcl) must fail on a report line it does not understand, on a
+# marker that names a net the design lacks, and on markers that a planted routing blockage
+# leaves on the feeder's routed database with no round allowed to clear them.
+MARKERS_SELFTEST := $(BUILD)/markers_selftest
+markers-selftest: $(BUILD)/feeder/route/route.odb
+	@mkdir -p $(MARKERS_SELFTEST)
+	@$(feeder_FLOW) WORK_DIR=$(MARKERS_SELFTEST) ROUTED_DB=$(BUILD)/feeder/route/route.odb \
+	  $(PNR_RUN) tests/cases/markers/selftest.tcl > $(MARKERS_SELFTEST)/selftest.log 2>&1 || \
+	  { echo "markers self-test: the session failed"; tail -5 $(MARKERS_SELFTEST)/selftest.log; exit 1; }
+	@status=0; for expected in "unparsed: error: markers: line of .* not understood" \
+	  "unknown_net: error: markers: .* names net no_such_net_in_the_design" \
+	  "planted: error: markers self-test: the router left [1-9][0-9]* markers"; do \
+	  grep -q "^case $$expected" $(MARKERS_SELFTEST)/selftest.log || { echo "markers self-test: no '$$expected'"; status=1; }; done; \
+	grep "^case " $(MARKERS_SELFTEST)/selftest.log | sed 's/^/markers self-test: /'; exit $$status
 
 # TIMING AS SIGN-OFF TIMES IT
 # The final layout is extracted again as sign-off extracts it, by OpenRCX in an openroad
@@ -821,7 +837,7 @@ ci:
 	$(MAKE) xcheck xcheck-selftest
 	$(MAKE) -O -j 3 $(foreach level,$(LEVELS),signoff-$(level))
 	$(MAKE) -O -j 2 flow-feeder flow-engine
-	$(MAKE) flow-detector ir-sources-check trim-selftest shift-hold-selftest
+	$(MAKE) flow-detector ir-sources-check trim-selftest shift-hold-selftest markers-selftest
 	$(MAKE) eco slack-detector_eco eco-partitions
 	$(MAKE) -O -j 3 $(foreach level,$(LEVELS) detector_eco,verify-$(level)) eco-selftest eco-partitions-selftest
 	$(MAKE) flat-timing-selftest
