@@ -438,6 +438,10 @@ slack-selftest:
 	else echo "slack self-test: the unlisted negative slack was caught"; fi
 	@$(PYTHON) scripts/check_slack.py --level engine --report tests/cases/slack/negative.rpt \
 	  --pending tests/cases/slack/pending_with_row
+	@if $(PYTHON) scripts/check_slack.py --level engine --report tests/cases/slack/stale/route/final.rpt \
+	  --pending tests/cases/slack/pending_with_row > $(BUILD)/slack_selftest_stale.log; then \
+	  echo "slack self-test: a timing report of another layout passed"; exit 1; \
+	else echo "slack self-test: $$(cat $(BUILD)/slack_selftest_stale.log)"; fi
 
 check-cases:
 	$(PYTHON) tests/cases/make_bad_cases.py $(BUILD)/check_cases

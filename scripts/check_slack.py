@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Fail on negative slack in a level's final layout report unless signoff/pending lists it."""
 import argparse
+import hashlib
 import os
 import re
 import sys
@@ -62,6 +63,36 @@ def listed(rows, level):
     return None
 
 
+def stale_timing(timing_path, report_path):
+    """Why the timing report is not of the layout beside the final report, or None.
+
+    The timing stage's content stamp (inputs.sum beside its report) lists the final DEF that
+    it timed with its SHA-256; that must be the DEF in the folder of the final report. A
+    layout that was written again with the same content keeps its timing.
+    """
+    stamp = os.path.join(os.path.dirname(timing_path), "inputs.sum")
+    layout = os.path.join(os.path.dirname(os.path.abspath(report_path)), "final.def")
+    if not os.path.exists(stamp):
+        return f"no content stamp {stamp} beside {timing_path}"
+    if not os.path.exists(layout):
+        return f"no layout {layout} beside {report_path}"
+    recorded = None
+    with open(stamp) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 2 and os.path.basename(fields[1]) == "final.def":
+                recorded = fields[0]
+    if recorded is None:
+        return f"{stamp} lists no final.def"
+    digest = hashlib.sha256()
+    with open(layout, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    if digest.hexdigest() != recorded:
+        return f"{timing_path} timed another layout than {layout} (stamp {recorded[:12]}, layout {digest.hexdigest()[:12]})"
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -75,8 +106,9 @@ def main():
     report = args.report
     timing = args.timing or timing_report(args.report)
     if timing and os.path.exists(timing):
-        if os.path.exists(args.report) and os.path.getmtime(timing) < os.path.getmtime(args.report):
-            print(f"FAIL {args.level}: {timing} is older than {args.report}")
+        stale = stale_timing(timing, args.report)
+        if stale:
+            print(f"FAIL {args.level}: {stale}")
             return 1
         report = timing
     print(f"slack of {args.level} from {report}")
