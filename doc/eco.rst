@@ -347,7 +347,8 @@ Sign-off setup
 * [frozen] starts from ``build/detector/route/final.def`` and keeps ``clock_tree``,
   ``logic``, ``ports``, ``outline``, ``pins`` and ``pin_order``, the last two
   except ``ext_*`` (E9). A goal holds ``cells_added + cells_moved`` to 2% of the
-  base's standard cells, 543 for the base of c9ca8ca (532 for that of d18fba5, 518 for that of cdb57cd).
+  base's standard cells, 541 for the base of 81cc7ff (543 for the top of c9ca8ca, which was placed on
+  earlier feeder views; 532 for that of d18fba5, 518 for that of cdb57cd).
 * The ECO writes to its own build folder (``build/detector_eco/``), not to
   ``build/detector/eco/``, which still holds the clock trim's output from before
   its rename.

@@ -76,8 +76,8 @@ keep = ["clock_tree", "logic", "ports", "outline", "pins", "pin_order"]
 except = ["ext_*"]
 reason = "FEC revision: the extrinsic pins move to the north edge, and only buffers and inverters change"
 
-# 2% of the base top's 27,189 standard cells at c9ca8ca (taps, fill and partitions aside, as the FEC revision's stage counts them)
+# 2% of the base top's 27,073 standard cells at 81cc7ff (taps, fill and partitions aside, as the FEC revision's stage counts them)
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 543
+max = 541
