@@ -237,7 +237,7 @@ cell ahead of bank 2 and one ahead of bank 3, each worth 22.8 ps at SS, and swap
 
 After the trim, the top goes through a post-route sizing (``flow/setup_sizing.tcl``,
 levels in ``SIZING_LEVELS``). The stage reads the flow's extraction. On every path
-still under 5 ps at SS, each buffer and inverter is tried at each stronger drive of
+still under 10 ps at SS, each buffer and inverter is tried at each stronger drive of
 its own family and threshold. Registers, port buffers and clock cells are left out.
 Each cell keeps the drive that gives the path's end the most slack, if that gains at
 least 0.5 ps. Only the resized cells are placed, every other cell locked, and only
@@ -250,6 +250,24 @@ of ``scan_out[3]`` BUFx6f and BUFx12f drives (flow reading -5.35 to +19.35 ps an
 +5.00 to +36.30 ps), and the sign-off timing then read +1.06 ps worst setup at SS, on
 the spine hop into bank 3. The flow's extraction reads the spine hops up to 16 ps
 faster than sign-off, so the stage does not see that hop.
+
+The floor was 5 ps when the stage was added. Flat timing of that top then read the
+scan input ``scan_in[3]`` 7 ps worse at engine 0's first scan flop (-0.82 ps) than the
+top read it at the engine's pin (+6.26 ps), since the engine's timing view does not
+carry the spread of its flops' clocks, so the floor is now 10 ps. On the clean build of
+81cc7ff the stage resized four buffers on ``scan_out[7]``, ``scan_out[3]`` and
+``scan_out[5]`` (flow reading +4.61, +4.76 and +6.49 ps before, +44.78, +52.69 and
++39.81 ps after), and flat timing passed with +7.08 ps of setup at SS.
+
+Routing, the clock trim and the sizing end with a check of the routed design as it
+stands (``flow/markers.tcl``): the nets that a router marker names are ripped up and
+routed again, at most twice, and a marker left, or a line of the router's report
+that the check does not understand, fails the stage. On the clean build of 81cc7ff
+the routed repair's last routing had left one M4 spacing marker between a net near
+engine 3's west edge and that engine's blockage, which the router counted as fixed;
+one round cleared it. ``make markers-selftest`` plants a blockage on the feeder's
+routed database, a marker that names a net the design lacks and a line that no
+router writes, and the check fails on each.
 
 The ring node's clock gate drives 58 registers in one column 80 um tall, and the tree
 builder leaves that gated net without a buffer. The flow gives such a net one BUFx12f
