@@ -370,7 +370,7 @@ partitions).
      - n/a
      - n/a
      - 7 survivors: none caught; 2 not exercised by any run, 5 unseen
-   * - `rate_violation <rate_violation.rst>`__ (top on the edited feeder, c9ca8ca)
+   * - `rate_violation <rate_violation.rst>`__ (top on the edited feeder, c9ca8ca; placed on earlier feeder views, not what the committed files build)
      - detector
      - whole sign-off (``--record``), killed before its verdict
      - 27,189 routed (flow)
@@ -390,3 +390,23 @@ partitions).
      - n/a
      - n/a
      - flat timing FAIL at SS, targets PASS
+   * - `rate_violation <rate_violation.rst>`__ (Clean build, 81cc7ff)
+     - detector
+     - flow from a clean checkout, timing as sign-off times it
+     - 27,073 routed (flow)
+     - +0.89
+     - 0
+     - +28.03 (SS), +12.29 (FF)
+     - 1,955
+     - 0
+     - one router marker cleared by the marker check; four buffers resized
+   * - `rate_violation <rate_violation.rst>`__ (Clean build, 81cc7ff)
+     - detector, flat
+     - flat timing (the top's timing-stage SPEF, the partitions' sign-off SPEFs)
+     - n/a
+     - +7.08 (spine hop into bank 3)
+     - 0
+     - +9.61 (FF)
+     - n/a
+     - n/a
+     - flat timing PASS

@@ -236,8 +236,8 @@ flows of every level through routing and GDS, the FEC revision's stage, equivale
 and scan flush of every routed netlist and of the revision, and every self-test. The
 commits after it change the pending row's text and documents only.
 
-The top's whole run at c9ca8ca (``--record``, -j 10) passed every check that it
-reached, 26 of them, and was killed after 9,838 s when the machine ran out of
+The top's whole run at c9ca8ca (``--record``, -j 10), on a layout that the committed
+files no longer build (see Clean build below), passed every check that it reached, 26 of them, and was killed after 9,838 s when the machine ran out of
 memory, in its routing check and before its verdict. A function check of the
 changed bench had been started beside it. The figures of its slack check:
 
@@ -289,3 +289,57 @@ utilization 65.9% and 66.0%).
 Not run: the FEC revision's whole run and its flat timing on the new RTL, and a
 release. The mutant survivors of the new draws are examined in the fourth and fifth
 mutant runs.
+
+Clean build
+-----------
+
+CI on 220053f failed after 3,351 s in the top's sizing stage: its router left one
+marker. A clean build of the same commit gave the same marker, its report byte for
+byte. The top of the records above had been placed on the feeder's timing views of
+before the shift-mode hold edit. The stamps of placement and the later stages did
+not count the partitions' views, and the floorplan's stamp, which did, came out the
+same, so placement was never redone. That top (27,189 cells, the whole run killed
+before its verdict, the FEC revision's stage on it and the flat-timing miss of
+-0.82 ps) is therefore a layout that the committed files no longer build. The stamps
+of placement, clock tree, routing and the post-route edits now count each
+partition's LEF and its three Liberty views.
+
+On the current views the top's placement differs slightly (repair added 588.8 um2
+against 589.7 um2), and the routed repair's last routing left one Metal Spacing
+marker on M4, between a buffered net near engine 3's west edge (``net12531``) and
+that engine's blockage. The router counts such a marker as fixed, and the routing
+and trim stages wrote the layout without looking; the sizing stage's check failed on
+it. Routing, the trim and the sizing now check the routed design as it stands and
+route the signal nets that a marker names again, at most twice, and fail on a marker
+left (``flow/markers.tcl``; ``make markers-selftest`` plants a blockage, an unknown
+net and a line the check does not understand, and each fails). On the clean build
+the first round rerouted ``net12531`` and the router closed with no violation.
+
+Flat timing of the old top had read ``scan_in[3]`` into engine 0 7 ps worse than the
+top did on the engine's view, so the sizing floor went from 5 to 10 ps. On the clean
+top the stage resized four buffers:
+
+.. code-block:: text
+
+   scan_out[7]   +4.61 ps  rebuffer9516 BUFx3 -> BUFx6f, rebuffer5189 BUFx3 -> BUFx12f  -> +44.78 ps
+   scan_out[3]   +4.76 ps  max_length11759 BUFx3 -> BUFx6f                                -> +52.69 ps
+   scan_out[5]   +6.49 ps  rebuffer5187 BUFx6f -> BUFx12f                                 -> +39.81 ps
+   (flow extraction; worst hold at FF 3.25 ps before, 13.69 ps after)
+
+============================================ ==================
+the clean top (flow, 81cc7ff)
+============================================ ==================
+cells (flow's final report)                  27,073
+global route after repair, overflow          1,955
+clock trim                                   1 cell on bank 2, 1 on bank 3
+timing as sign-off, func SS, worst setup     +0.89 ps (spine hop ``g_engine[3].u_bank.out_data[110]``)
+timing as sign-off, worst hold SS / TT / FF  +28.03 / +21.75 / +12.29 ps
+flat timing, func SS, worst setup            +7.08 ps (the same hop)
+flat timing, worst hold at FF                +9.61 ps (func and shift)
+============================================ ==================
+
+Flat timing used the timing stage's SPEF of the top and sign-off's SPEFs of the
+partitions from their whole runs at c9ca8ca, whose layouts the clean build gave back
+byte for byte (feeder ``final.def`` 9d5fd02c..., engine 1547e4dc...); the timing
+stage's SPEF equals sign-off's but for its date line. The scan inputs into the
+engines read +8.80 ps (``scan_in[2]``) and more at the top.

@@ -11,7 +11,7 @@ partitions.
 
 ![detector after routing](runs/images/detector_routed.png)
 
-**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL the engine and the feeder pass sign-off (SIGNOFF PASS), the feeder after a post-route edit of its shift-mode hold; the top's whole run passed every check that it reached before it was killed for lack of memory, so it has no verdict, and the FEC revision has had no whole run. Release 1.0 stays the last release, of the RTL before 8ff304c.**
+**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL the engine and the feeder pass sign-off (SIGNOFF PASS); the top, rebuilt from a clean checkout after the stamps of its stages were found to miss the partitions' views, passes the flow's timing as sign-off times it and flat timing, and has no whole-run verdict yet. The FEC revision's stage passes its own checks on that top, but the revision has had no whole run. Release 1.0 stays the last release, of the RTL before 8ff304c.**
 
 - Rate violations (8ff304c, [record](runs/rate_violation.rst)): a sub-block whose
   turn comes less than 512 cycles after its slot's last launch is skipped and counted,
@@ -29,15 +29,21 @@ partitions.
   and a budget on the enable, which sign-off's constraint check refuses). The fourth,
   a post-route edit of the routed feeder (`flow/shift_hold.tcl`), put three BUFx2
   ahead of that pin (+28.1 ps at sign-off) and moved one other wire.
-- The top on the edited feeder: its clock tree and repair came out different, and
-  `scan_out[5]` missed by 1.37 ps at SS in the flow's sign-off timing. A post-route
-  sizing (`flow/setup_sizing.tcl`) gave four buffers stronger drives. The top's
-  whole run (`--record`, -j 10, at c9ca8ca) then passed every check that it reached,
-  26 of them: setup +1.00 ps at SS on the spine hop into bank 3, hold +9.17 ps (SS)
-  and +10.70 ps (FF), DRC, LVS, IR, clocks and the bench included. After 9,838 s the
-  machine ran out of memory, because a function check of the changed bench had been
-  started beside it, and the run was killed in its routing check, before its
-  verdict. Its routing and levels checks were then run alone (`--only`, own folder) and passed (routing 6 of 6 items, 0 router violations); goals could not be judged in that run, which measures no bench or size figure. The top therefore has no SIGNOFF PASS on the new RTL.
+- CI on 220053f failed in the top's sizing stage, and a clean build of that commit
+  failed the same way ([record](runs/rate_violation.rst), Clean build). The top of
+  the earlier records had been placed on the feeder's views of before its hold edit,
+  because the stamps of placement and later stages did not count the partitions'
+  views; that top (27,189 cells, its whole run killed before a verdict, flat timing
+  -0.82 ps) is not what the committed files build. The stamps now count the views.
+  On the current views the routed repair left one router marker beside engine 3's
+  blockage, which routing passed silently: routing, the clock trim and the sizing now
+  check the routed design, route the nets that a marker names again (at most twice)
+  and fail on a marker left (`flow/markers.tcl`, `make markers-selftest`). The
+  sizing floor went from 5 to 10 ps, for the scan input that flat timing had read
+  7 ps worse than the top; on the clean top it resized four buffers on three scan
+  outputs. The clean top: 27,073 cells, setup +0.89 ps at SS (spine hop into
+  bank 3) and hold +12.29 ps at FF timed as sign-off times it, flat timing PASS
+  (+7.08 ps setup, +9.61 ps hold).
 - Mutant survivors of the feeder's draw on the new RTL (3, 10, 23, 105) were
   examined ([fourth record](runs/mutants_fourth.rst)). Survivor 105 (`rst_prev`
   stuck at 1, the feeder takes the word at r + 3 after a core reset) was a gap in the
@@ -52,10 +58,10 @@ partitions.
   SIGNOFF_FLAGS=--release` on a clean clone of ac77040 gave SIGNOFF PASS at every
   level of both revisions, every figure equal to the record of that time.
 
-Figures name their run. In the table below, figures marked "new RTL" come from the
-runs at c9ca8ca (whole runs, flat timing, targets) and those of the FEC revision
-from release 1.0 (RTL before 8ff304c) unless marked; IR drop, power and the
-remaining rows are release 1.0's.
+Figures name their run. In the table below, the partitions' figures on the new RTL
+come from their whole runs at c9ca8ca, whose layouts the current commit builds byte
+for byte; the top's and the FEC revision's new figures come from the clean build of
+81cc7ff, as named; IR drop, power and the remaining rows are release 1.0's.
 Figures that rest on the SRAMs' single-corner timing views (the partitions' timing,
 and through their views the top's) or on the macro power of the requirements (power
 and IR drop) are estimates.
@@ -64,16 +70,16 @@ and IR drop) are estimates.
 
 | target | required | measured | where |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | whole runs on the new RTL: engine +23.7 ps setup, +12.3 ps hold; feeder +9.0 ps setup, +12.2 ps hold (FF); top (run killed before its verdict, slack item passed) +1.00 ps setup at SS (spine hop into bank 3), +9.17 ps hold (SS), +10.70 ps (FF). Flat timing on the new RTL (sign-off SPEFs): -0.82 ps setup at SS on `scan_in[3]` into engine 0 (open), +9.20 ps hold, spine hops feeder to bank +9.30 ps or more (SS). Release 1.0: feeder +17.3 / +11.6 ps, top +23.6 / +7.2 ps, flat +17.06 / +7.20 ps; FEC revision top +10.24 / +7.17 ps, flat +6.25 / +7.20 ps. Partition timing rests on the SRAMs' single-corner views (estimates) | [rate violations](runs/rate_violation.rst), [release](runs/release_1_0.rst), [FEC revision](runs/eco_revision.rst) |
-| FEC-side port budgets | 330 ps (base), 405 ps (FEC revision) | worst port slack at SS / FF: base a-priori inputs +29.11 / +20.64 ps, extrinsic outputs +177.83 / +62.33 ps; FEC revision +10.24 / +12.81 ps and +130.44 / +66.65 ps (`make eco-ports`) | [FEC revision](runs/eco_revision.rst) |
-| ECO after netlist freeze | at most 2% of the top's instances added or moved, clock tree frozen, equivalent to the base RTL | new RTL, FEC revision stage (flow): 3 added, 263 moved, 266 of 27,189 (0.98%, limit 543), clock cells and sinks unchanged, 0 of 306 clock wires moved; its whole run not done. Release 1.0: 273 of 26,625 (1.03%, limit 532), sign-off goal `eco_cells` passes, [frozen] items pass, EQUIVALENT, 12 chains flushed | [FEC revision](runs/eco_revision.rst) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | whole runs on the new RTL: engine +23.7 ps setup, +12.3 ps hold; feeder +9.0 ps setup, +12.2 ps hold (FF). Top, clean build of 81cc7ff, timed as sign-off times it (`make timing-detector`): +0.89 ps setup at SS (spine hop into bank 3), hold +28.03 / +21.75 / +12.29 ps (SS / TT / FF); flat timing PASS, +7.08 ps setup at SS on the same hop, +9.61 ps hold at FF. Release 1.0: feeder +17.3 / +11.6 ps, top +23.6 / +7.2 ps, flat +17.06 / +7.20 ps; FEC revision top +10.24 / +7.17 ps, flat +6.25 / +7.20 ps. Partition timing rests on the SRAMs' single-corner views (estimates) | [rate violations](runs/rate_violation.rst), [release](runs/release_1_0.rst), [FEC revision](runs/eco_revision.rst) |
+| FEC-side port budgets | 330 ps (base), 405 ps (FEC revision) | FEC revision stage on the clean base (81cc7ff): a-priori inputs +15.11 ps setup at SS, +17.60 ps hold at FF; extrinsic outputs +142.25 / +57.65 ps; every port above its floor. Release 1.0: base a-priori inputs +29.11 / +20.64 ps, extrinsic outputs +177.83 / +62.33 ps; FEC revision +10.24 / +12.81 ps and +130.44 / +66.65 ps (`make eco-ports`) | [FEC revision](runs/eco_revision.rst) |
+| ECO after netlist freeze | at most 2% of the top's instances added or moved, clock tree frozen, equivalent to the base RTL | clean base of 81cc7ff, FEC revision stage (flow): 4 added, 266 moved, 270 of 27,073 (1.00%, limit 541), clock cells and sinks unchanged, 0 of 327 clock wires moved, EQUIVALENT, chains flushed (`make verify-detector_eco`); its whole run not done. Release 1.0: 273 of 26,625 (1.03%, limit 532), sign-off goal `eco_cells` passes, [frozen] items pass, EQUIVALENT, 12 chains flushed | [FEC revision](runs/eco_revision.rst) |
 | throughput | 7 symbols per cycle | 7.000 | bench run `workload`, whole runs on the new RTL |
 | latency, sample to extrinsic | at most 900 cycles | 834 (worst, on the launch timeout) | bench run `workload` |
 | utilization of the partitions | 66% | feeder 65.99%, engine 65.96% (routed) | [routing](runs/routing_first.rst) |
 | SLVT share per level | at most 35% | new RTL, routed: feeder 21.9%, engine 19.3%, top 25.8% (`make targets`); release 1.0: feeder 20.1%, top 26.3%, FEC revision passes `make targets-detector_eco` | [release](runs/release_1_0.rst) |
 | channels between partitions | at most 10 um | 9.990 um, 4 channels, from 5e41f30 (10.038 um on every earlier layout, passed by a check that allowed a site's width) | [record](runs/top_channel_offsets.rst) |
 | outlines | block 1.6:1, feeder 1:2, engine 1:1.5 | 712.4 x 446.9 um (1.59:1), 141.6 x 281.1 um (1:1.98), 129.1 x 192.5 um (1:1.49), both revisions | [floorplan](doc/floorplan.rst) |
-| size | about 320,000 instances | 296,866 synthesized cells at release 1.0 (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 26,625 (FEC revision 26,516). New RTL: feeder 77,246 synthesized (sign-off's count), 88,212 routed; top 27,189 routed (`make targets`) | [runs](runs/index.rst) |
+| size | about 320,000 instances | 296,866 synthesized cells at release 1.0 (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 26,625 (FEC revision 26,516). New RTL: feeder 77,246 synthesized (sign-off's count), 88,212 routed; top 27,073 routed (clean build of 81cc7ff, flow's final report) | [runs](runs/index.rst) |
 | clock skew and clock-pin slew | sign-off limits | every level passes (top: 16 of 16 items, both revisions); insertion across levels passes `make targets` | [release](runs/release_1_0.rst) |
 | router DRC, sign-off DRC and LVS | clean | every level passes, both revisions; DRC on the deck's sample windows, LVS traces metal to the cells' pins (the kit has no LVS deck); 0 router markers | [release](runs/release_1_0.rst) |
 | static IR drop | at most 3% per rail (1.5% per level) | estimates (macro power of the requirements): top VDD 1.36%, VSS 1.43%; engine 1.02% / 1.04% and feeder 0.57% / 0.59%, fed at the top's M7 crossings; top plus partition per rail: VDD 2.38% (engine) and 1.93% (feeder), VSS 2.47% and 2.02%; FEC revision top VDD 1.36%, VSS 1.43% at 316.5 mW | [release](runs/release_1_0.rst) |
@@ -102,31 +108,26 @@ its checks (the edit with a self-test), and the examination of the new draws'
 mutant survivors.
 
 Open:
-- FEC revision on the new RTL: its stage passes its own checks (266 of 27,189 cells
-  added or moved, limit 543; ports above their floors; setup +1.06 ps at SS and hold
-  +9.20 ps at FF timed as sign-off times it), but its whole run, flat timing and
-  hand-off views were not run on the new RTL.
-- Flat timing of the base on the new RTL (sign-off SPEFs of every level, the top's
-  from its killed run) fails at SS by 0.82 ps: `scan_in[3]` into engine 0's first
-  scan flop in the mission mode (and `scan_in[7]` into engine 2), through three
-  BUFx2 at the top and four hold buffers in the engine. The top's own timing keeps
-  +6.26 ps on that input at the engine's pin, above the sizing stage's 5 ps floor,
-  so the stage left it. The FF corner and the shift mode pass; the spine hop into
-  bank 3 keeps +9.30 ps flat. `make targets` passes.
+- The top's whole run on the clean build of 81cc7ff has no verdict yet.
+- FEC revision on the new RTL: its stage passes its own checks on the clean base
+  (270 of 27,073 cells added or moved, limit 541; ports above their floors; setup
+  +0.89 ps at SS and hold +12.29 ps at FF timed as sign-off times it), and its
+  equivalence and scan flush pass, but its whole run, flat timing and hand-off views
+  were not run on the new RTL.
 - Release on the new RTL: not run. Release 1.0 (ac77040) is of the RTL before 8ff304c.
 - The top's thinnest setup is the spine hop into bank 3
-  (`g_engine[3].u_bank.out_data[105]`, +1.00 ps at SS), which the flow's extraction reads up
-  to 16 ps faster than sign-off, so neither the routed repair nor the post-route sizing
-  sees it.
+  (`g_engine[3].u_bank.out_data[110]`, +0.89 ps at SS timed as sign-off times it,
+  +7.08 ps flat), which the flow's extraction reads up to 16 ps faster than sign-off,
+  so neither the routed repair nor the post-route sizing sees it.
 - The top's layout follows the feeder's timing views closely: each change of the
   views so far changed its clock tree and repair (twice so far that detailed routing
   no longer closed in the south corridor), and the top built on the edited feeder
   needed the post-route sizing of two scan outputs ([record](runs/rate_violation.rst)).
-- The whole runs of every level used the bench before 75fd1e9, which keeps junk
-  samples on through r + 3 after a core reset. On the changed bench, sign-off's
-  function checks of the feeder passed (`--only`, mutants 27 of 30, control 20 of
-  20); those of the top passed bench (16 of 16 items) and coverage, and its mutant
-  check was stopped unfinished. CI runs them at every level.
+- The partitions' whole runs (c9ca8ca) used the bench before 75fd1e9, which keeps
+  junk samples on through r + 3 after a core reset. On the changed bench, sign-off's
+  function checks (design, bench, coverage, mutants) passed at every level in the CI
+  run of 220053f, and the top's whole run on it passed bench and mutants (the same
+  seven survivors as the fifth record).
 - No bench run resets the core while an a-priori word or a write-queue entry is in
   flight, so two of the top's mutants (15 and 103) are not exercised; after such a
   reset 15 shows only through an RTL assertion ([fifth record](runs/mutants_fifth.rst)).
@@ -147,6 +148,10 @@ Open:
 - CI took 66 minutes for 72a23a9 on a machine shared with whole sign-off runs
   ([record](runs/ci_clean_checkout.rst)), and 87 minutes for 5e07ab0 (`.ci/run` on a
   clean clone with an empty environment and HOME, exit 0) beside a feeder whole run.
+  CI on 220053f failed after 3,351 s in the top's sizing stage (see above). No full
+  `.ci/run` trial was made of the commits after it: a clean build of the flows of
+  every level, and every later step of `make ci` but sign-off's function checks (which
+  passed in that CI run, on the same RTL and bench), were run on this build.
 
 ## RTL freeze
 
@@ -165,9 +170,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs sign-off's
 function checks (design, bench, coverage, mutants), the four-state reset
 check, every level through routing and GDS with the floorplan check, sign-off's
 early checks and a check that every negative slack stands in
-`signoff/pending`, a check that the committed IR feed points match the built
-layouts, the self-tests of the top's post-route clock trim and of the feeder's post-route
-shift-mode hold edit, the FEC revision's stage
+`signoff/pending` (on a timing report of the same layout, by the DEF's SHA-256), a check that the committed IR feed points match the built
+layouts, the self-tests of the top's post-route clock trim, of the feeder's post-route
+shift-mode hold edit and of the router marker check, the FEC revision's stage
 on the routed top with its slack check and partition hashes, the equivalence and
 scan flush of every routed netlist and of the FEC revision, the ECO stage's and the
 partition check's self-tests, and the flat-timing self-test. Each of the project's
