@@ -71,12 +71,12 @@ and IR drop) are estimates.
 | target | required | measured | where |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | whole runs on the new RTL: engine +23.7 ps setup, +12.3 ps hold; feeder +9.0 ps setup, +12.2 ps hold (FF). Top, clean build of 81cc7ff, timed as sign-off times it (`make timing-detector`): +0.89 ps setup at SS (spine hop into bank 3), hold +28.03 / +21.75 / +12.29 ps (SS / TT / FF); flat timing PASS, +7.08 ps setup at SS on the same hop, +9.61 ps hold at FF. Release 1.0: feeder +17.3 / +11.6 ps, top +23.6 / +7.2 ps, flat +17.06 / +7.20 ps; FEC revision top +10.24 / +7.17 ps, flat +6.25 / +7.20 ps. Partition timing rests on the SRAMs' single-corner views (estimates) | [rate violations](runs/rate_violation.rst), [release](runs/release_1_0.rst), [FEC revision](runs/eco_revision.rst) |
-| FEC-side port budgets | 330 ps (base), 405 ps (FEC revision) | FEC revision stage on the clean base (81cc7ff): a-priori inputs +15.11 ps setup at SS, +17.60 ps hold at FF; extrinsic outputs +142.25 / +57.65 ps; every port above its floor. Release 1.0: base a-priori inputs +29.11 / +20.64 ps, extrinsic outputs +177.83 / +62.33 ps; FEC revision +10.24 / +12.81 ps and +130.44 / +66.65 ps (`make eco-ports`) | [FEC revision](runs/eco_revision.rst) |
+| FEC-side port budgets | 330 ps (base), 405 ps (FEC revision) | clean build of 81cc7ff (`make eco-ports`): base a-priori inputs +37.56 ps setup at SS, +28.91 ps hold at FF, extrinsic outputs +156.77 / +59.16 ps; FEC revision +15.11 / +17.60 ps and +142.25 / +57.65 ps; every port above its floor. Release 1.0: base a-priori inputs +29.11 / +20.64 ps, extrinsic outputs +177.83 / +62.33 ps; FEC revision +10.24 / +12.81 ps and +130.44 / +66.65 ps (`make eco-ports`) | [FEC revision](runs/eco_revision.rst) |
 | ECO after netlist freeze | at most 2% of the top's instances added or moved, clock tree frozen, equivalent to the base RTL | clean base of 81cc7ff, FEC revision stage (flow): 4 added, 266 moved, 270 of 27,073 (1.00%, limit 541), clock cells and sinks unchanged, 0 of 327 clock wires moved, EQUIVALENT, chains flushed (`make verify-detector_eco`); its whole run not done. Release 1.0: 273 of 26,625 (1.03%, limit 532), sign-off goal `eco_cells` passes, [frozen] items pass, EQUIVALENT, 12 chains flushed | [FEC revision](runs/eco_revision.rst) |
 | throughput | 7 symbols per cycle | 7.000 | bench run `workload`, whole runs on the new RTL |
 | latency, sample to extrinsic | at most 900 cycles | 834 (worst, on the launch timeout) | bench run `workload` |
 | utilization of the partitions | 66% | feeder 65.99%, engine 65.96% (routed) | [routing](runs/routing_first.rst) |
-| SLVT share per level | at most 35% | new RTL, routed: feeder 21.9%, engine 19.3%, top 25.8% (`make targets`); release 1.0: feeder 20.1%, top 26.3%, FEC revision passes `make targets-detector_eco` | [release](runs/release_1_0.rst) |
+| SLVT share per level | at most 35% | new RTL, routed (`make targets`, clean build of 81cc7ff): feeder 21.9%, engine 19.3%, top 26.4%, FEC revision top 27.6% (`make targets-detector_eco`); release 1.0: feeder 20.1%, top 26.3% | [release](runs/release_1_0.rst) |
 | channels between partitions | at most 10 um | 9.990 um, 4 channels, from 5e41f30 (10.038 um on every earlier layout, passed by a check that allowed a site's width) | [record](runs/top_channel_offsets.rst) |
 | outlines | block 1.6:1, feeder 1:2, engine 1:1.5 | 712.4 x 446.9 um (1.59:1), 141.6 x 281.1 um (1:1.98), 129.1 x 192.5 um (1:1.49), both revisions | [floorplan](doc/floorplan.rst) |
 | size | about 320,000 instances | 296,866 synthesized cells at release 1.0 (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 26,625 (FEC revision 26,516). New RTL: feeder 77,246 synthesized (sign-off's count), 88,212 routed; top 27,073 routed (clean build of 81cc7ff, flow's final report) | [runs](runs/index.rst) |
@@ -112,8 +112,9 @@ Open:
 - FEC revision on the new RTL: its stage passes its own checks on the clean base
   (270 of 27,073 cells added or moved, limit 541; ports above their floors; setup
   +0.89 ps at SS and hold +12.29 ps at FF timed as sign-off times it), and its
-  equivalence and scan flush pass, but its whole run, flat timing and hand-off views
-  were not run on the new RTL.
+  equivalence, scan flush, flat timing (the revision's timing-stage SPEF, +7.08 ps
+  setup, +9.61 ps hold), targets and hand-off views pass, but it has had no whole
+  run on the new RTL.
 - Release on the new RTL: not run. Release 1.0 (ac77040) is of the RTL before 8ff304c.
 - The top's thinnest setup is the spine hop into bank 3
   (`g_engine[3].u_bank.out_data[110]`, +0.89 ps at SS timed as sign-off times it,
