@@ -343,3 +343,27 @@ partitions from their whole runs at c9ca8ca, whose layouts the clean build gave 
 byte for byte (feeder ``final.def`` 9d5fd02c..., engine 1547e4dc...); the timing
 stage's SPEF equals sign-off's but for its date line. The scan inputs into the
 engines read +8.80 ps (``scan_in[2]``) and more at the top.
+
+The FEC revision's stage on the clean base (``make eco timing-detector_eco``) took 14
+hold buffers off 10 a-priori inputs, added 4 cells and moved 266 (270 of 27,073,
+1.00%, limit 541), resized 47 and removed 102, with the clock cells and sinks
+unchanged and none of the 327 clock wires moved. The largest clock arrival shift was
+0.380 ps at SS (tolerance 1.0 ps). Timed as sign-off times it, the revision keeps
++0.89 ps of setup at SS (the same spine hop) and +12.29 ps of hold at FF, and every
+port stays above its floor:
+
+.. code-block:: text
+
+   group           setup base  setup FEC   change    hold base  hold FEC   change
+   apr_llr              37.56      15.11   -22.45        28.91     17.60   -11.30
+   apr_valid           105.88      29.77   -76.10        31.01     31.20    +0.20
+   ext_llr             156.77     142.25   -14.52        59.16     57.65    -1.51
+   (make eco-ports; setup at SS, hold at FF, ps)
+
+Also run on the clean build, each passing: equivalence and scan flush of every level
+and of the revision (``make verify-LEVEL``), flat timing and targets of the revision
+(the revision's timing-stage SPEF; SLVT 27.6% of 26,975 cells), ``make targets`` of
+the base (SLVT: top 26.4%, feeder 21.9%, engine 19.3%), the hand-off views of both
+revisions and their checks, the partition hashes, the slack check of the revision,
+and the self-tests of the trim, the shift-mode hold edit, the marker check, the
+check cases, the slack check, flat timing, the ECO stage and the partition check.
