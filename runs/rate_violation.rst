@@ -367,3 +367,47 @@ the base (SLVT: top 26.4%, feeder 21.9%, engine 19.3%), the hand-off views of bo
 revisions and their checks, the partition hashes, the slack check of the revision,
 and the self-tests of the trim, the shift-mode hold edit, the marker check, the
 check cases, the slack check, flat timing, the ECO stage and the partition check.
+
+The top's whole run on the clean build (``--record``, -j 10, started at 81cc7ff with
+nothing else heavy beside it but the flow steps above) had passed these checks when
+the session's time for landing ran out, and was stopped there without a verdict; it
+wrote no rows to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 213 s
+   PASS  structure    6 of 6 items passed, 214 s
+   PASS  equiv        6 of 6 items passed, 227 s
+   PASS  design       14 of 14 items passed, 228 s
+   PASS  rtl          6 of 6 items passed, 243 s
+   PASS  bench        16 of 16 items passed, 562 s
+   PASS  coverage     3 of 3 items passed, 660 s
+   PASS  gatesim      24 of 24 items passed, 672 s
+   PASS  mutants      2 of 2 items passed, 1177 s
+   PASS  crossings    8 of 8 items passed, 4113 s
+   PASS  placement    4 of 4 items passed, 5364 s
+   PASS  lvs          7 of 7 items passed, 6127 s
+   PASS  electrical   13 of 13 items passed, 6800 s
+   PASS  slack        36 of 36 items passed, 6800 s
+   PASS  parasitics   3 of 3 items passed, 6810 s
+   PASS  corners      11 of 11 items passed, 6810 s
+   PASS  drc          3 of 3 items passed, 7634 s
+   PASS  power        4 of 4 items passed, 9006 s
+   PASS  clocks       16 of 16 items passed, 9939 s
+   PASS  exceptions   3 of 3 items passed, 9939 s
+   PASS  constrained  19 of 19 items passed, 9939 s
+   PASS  sdc          21 of 21 items passed, 9940 s
+
+Not reached: grid, macros, ir, routing (4 of its tiles done), levels, goals and the
+record. The mutant check left the seven survivors of the fifth record. The slack
+check's reports (worst of every path group, the run's own folder):
+
+=========== ========================= ==============================================
+mode        worst hold (SS / TT / FF)  worst setup at SS
+=========== ========================= ==============================================
+func        +28.0 / +21.8 / +12.3 ps   +0.9 ps (spine hop into bank 3,
+                                       ``g_engine[3].u_bank.out_data[110]``); the
+                                       scan inputs into engines 0 and 3 +9.6 ps
+shift       +28.0 / +21.8 / +12.3 ps   +4,701.5 ps
+=========== ========================= ==============================================

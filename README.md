@@ -11,7 +11,7 @@ partitions.
 
 ![detector after routing](runs/images/detector_routed.png)
 
-**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL the engine and the feeder pass sign-off (SIGNOFF PASS); the top, rebuilt from a clean checkout after the stamps of its stages were found to miss the partitions' views, passes the flow's timing as sign-off times it and flat timing, and has no whole-run verdict yet. The FEC revision's stage passes its own checks on that top, but the revision has had no whole run. Release 1.0 stays the last release, of the RTL before 8ff304c.**
+**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL the engine and the feeder pass sign-off (SIGNOFF PASS); the top, rebuilt from a clean checkout after the stamps of its stages were found to miss the partitions' views, passes the flow's timing as sign-off times it and flat timing; its whole run passed 23 checks (slack, DRC, LVS, clocks, bench and mutants among them) and was stopped unfinished, before grid, macros, IR, routing, levels and goals, so it has no verdict. The FEC revision's stage passes its own checks on that top, but the revision has had no whole run. Release 1.0 stays the last release, of the RTL before 8ff304c.**
 
 - Rate violations (8ff304c, [record](runs/rate_violation.rst)): a sub-block whose
   turn comes less than 512 cycles after its slot's last launch is skipped and counted,
@@ -70,7 +70,7 @@ and IR drop) are estimates.
 
 | target | required | measured | where |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | whole runs on the new RTL: engine +23.7 ps setup, +12.3 ps hold; feeder +9.0 ps setup, +12.2 ps hold (FF). Top, clean build of 81cc7ff, timed as sign-off times it (`make timing-detector`): +0.89 ps setup at SS (spine hop into bank 3), hold +28.03 / +21.75 / +12.29 ps (SS / TT / FF); flat timing PASS, +7.08 ps setup at SS on the same hop, +9.61 ps hold at FF. Release 1.0: feeder +17.3 / +11.6 ps, top +23.6 / +7.2 ps, flat +17.06 / +7.20 ps; FEC revision top +10.24 / +7.17 ps, flat +6.25 / +7.20 ps. Partition timing rests on the SRAMs' single-corner views (estimates) | [rate violations](runs/rate_violation.rst), [release](runs/release_1_0.rst), [FEC revision](runs/eco_revision.rst) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | whole runs on the new RTL: engine +23.7 ps setup, +12.3 ps hold; feeder +9.0 ps setup, +12.2 ps hold (FF). Top, clean build of 81cc7ff, timed as sign-off times it (`make timing-detector`): +0.89 ps setup at SS (spine hop into bank 3), hold +28.03 / +21.75 / +12.29 ps (SS / TT / FF), and the slack check of its unfinished whole run passed with the same figures to 0.1 ps; flat timing PASS, +7.08 ps setup at SS on the same hop, +9.61 ps hold at FF. Release 1.0: feeder +17.3 / +11.6 ps, top +23.6 / +7.2 ps, flat +17.06 / +7.20 ps; FEC revision top +10.24 / +7.17 ps, flat +6.25 / +7.20 ps. Partition timing rests on the SRAMs' single-corner views (estimates) | [rate violations](runs/rate_violation.rst), [release](runs/release_1_0.rst), [FEC revision](runs/eco_revision.rst) |
 | FEC-side port budgets | 330 ps (base), 405 ps (FEC revision) | clean build of 81cc7ff (`make eco-ports`): base a-priori inputs +37.56 ps setup at SS, +28.91 ps hold at FF, extrinsic outputs +156.77 / +59.16 ps; FEC revision +15.11 / +17.60 ps and +142.25 / +57.65 ps; every port above its floor. Release 1.0: base a-priori inputs +29.11 / +20.64 ps, extrinsic outputs +177.83 / +62.33 ps; FEC revision +10.24 / +12.81 ps and +130.44 / +66.65 ps (`make eco-ports`) | [FEC revision](runs/eco_revision.rst) |
 | ECO after netlist freeze | at most 2% of the top's instances added or moved, clock tree frozen, equivalent to the base RTL | clean base of 81cc7ff, FEC revision stage (flow): 4 added, 266 moved, 270 of 27,073 (1.00%, limit 541), clock cells and sinks unchanged, 0 of 327 clock wires moved, EQUIVALENT, chains flushed (`make verify-detector_eco`); its whole run not done. Release 1.0: 273 of 26,625 (1.03%, limit 532), sign-off goal `eco_cells` passes, [frozen] items pass, EQUIVALENT, 12 chains flushed | [FEC revision](runs/eco_revision.rst) |
 | throughput | 7 symbols per cycle | 7.000 | bench run `workload`, whole runs on the new RTL |
@@ -108,7 +108,13 @@ its checks (the edit with a self-test), and the examination of the new draws'
 mutant survivors.
 
 Open:
-- The top's whole run on the clean build of 81cc7ff has no verdict yet.
+- The top's whole run on the clean build (started at 81cc7ff, `--record`, -j 10)
+  passed 23 checks, among them slack (setup +0.9 ps at SS on the spine hop into
+  bank 3, hold +28.0 / +21.8 / +12.3 ps at SS / TT / FF), DRC, LVS, clocks, bench,
+  coverage and mutants, and was stopped unfinished when the session's time for
+  landing ran out; grid, macros, IR, routing, levels and goals were not reached, so
+  the top has no SIGNOFF PASS on the new RTL ([record](runs/rate_violation.rst),
+  Clean build).
 - FEC revision on the new RTL: its stage passes its own checks on the clean base
   (270 of 27,073 cells added or moved, limit 541; ports above their floors; setup
   +0.89 ps at SS and hold +12.29 ps at FF timed as sign-off times it), and its
