@@ -104,8 +104,10 @@ with SIGNOFF PASS at every level of both revisions, each run with `--release`, a
 the rules after a rate violation in the specification, the feeder's RTL and the bench,
 and on the new RTL the engine's and the feeder's SIGNOFF PASS, the feeder's
 post-route shift-mode hold edit and the top's post-route sizing, each scripted with
-its checks (the edit with a self-test), and the examination of the new draws'
-mutant survivors.
+its checks (the edit with a self-test), the examination of the new draws'
+mutant survivors, content stamps that count the partitions' views from placement on,
+and the router marker check at the end of routing, the trim and the sizing, with its
+self-test.
 
 Open:
 - The top's whole run on the clean build (started at 81cc7ff, `--record`, -j 10)
