@@ -398,9 +398,13 @@ wrote no rows to ``runs/signoff.csv``:
    PASS  exceptions   3 of 3 items passed, 9939 s
    PASS  constrained  19 of 19 items passed, 9939 s
    PASS  sdc          21 of 21 items passed, 9940 s
+   PASS  grid         7 of 7 items passed, 13092 s
 
-Not reached: grid, macros, ir, routing (4 of its tiles done), levels, goals and the
-record. The mutant check left the seven survivors of the fifth record. The slack
+Not finished when it was stopped after about 4 h: macros, ir (its VDD rail done, VSS
+running), routing (5 of its tiles done), levels, goals and the record. The run was
+slower than the previous top run (its placement check at 5,364 s against 1,794 s),
+since the FEC revision's stage, equivalence and the hand-off views ran beside its
+first two hours. The mutant check left the seven survivors of the fifth record. The slack
 check's reports (worst of every path group, the run's own folder):
 
 =========== ========================= ==============================================

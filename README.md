@@ -11,7 +11,7 @@ partitions.
 
 ![detector after routing](runs/images/detector_routed.png)
 
-**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL the engine and the feeder pass sign-off (SIGNOFF PASS); the top, rebuilt from a clean checkout after the stamps of its stages were found to miss the partitions' views, passes the flow's timing as sign-off times it and flat timing; its whole run passed 23 checks (slack, DRC, LVS, clocks, bench and mutants among them) and was stopped unfinished, before grid, macros, IR, routing, levels and goals, so it has no verdict. The FEC revision's stage passes its own checks on that top, but the revision has had no whole run. Release 1.0 stays the last release, of the RTL before 8ff304c.**
+**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL the engine and the feeder pass sign-off (SIGNOFF PASS); the top, rebuilt from a clean checkout after the stamps of its stages were found to miss the partitions' views, passes the flow's timing as sign-off times it and flat timing; its whole run passed 24 checks (slack, DRC, LVS, clocks, grid, bench and mutants among them) and was stopped unfinished, in macros, IR and routing, before levels and goals, so it has no verdict. The FEC revision's stage passes its own checks on that top, but the revision has had no whole run. Release 1.0 stays the last release, of the RTL before 8ff304c.**
 
 - Rate violations (8ff304c, [record](runs/rate_violation.rst)): a sub-block whose
   turn comes less than 512 cycles after its slot's last launch is skipped and counted,
@@ -111,12 +111,12 @@ self-test.
 
 Open:
 - The top's whole run on the clean build (started at 81cc7ff, `--record`, -j 10)
-  passed 23 checks, among them slack (setup +0.9 ps at SS on the spine hop into
-  bank 3, hold +28.0 / +21.8 / +12.3 ps at SS / TT / FF), DRC, LVS, clocks, bench,
-  coverage and mutants, and was stopped unfinished when the session's time for
-  landing ran out; grid, macros, IR, routing, levels and goals were not reached, so
-  the top has no SIGNOFF PASS on the new RTL ([record](runs/rate_violation.rst),
-  Clean build).
+  passed 24 checks, among them slack (setup +0.9 ps at SS on the spine hop into
+  bank 3, hold +28.0 / +21.8 / +12.3 ps at SS / TT / FF), DRC, LVS, grid, clocks,
+  bench, coverage and mutants, and was stopped unfinished after about 4 h, when the
+  session's time for landing ran out; macros, IR and routing had not finished and
+  levels and goals were not reached, so the top has no SIGNOFF PASS on the new RTL
+  ([record](runs/rate_violation.rst), Clean build).
 - FEC revision on the new RTL: its stage passes its own checks on the clean base
   (270 of 27,073 cells added or moved, limit 541; ports above their floors; setup
   +0.89 ps at SS and hold +12.29 ps at FF timed as sign-off times it), and its
