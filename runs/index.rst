@@ -410,3 +410,13 @@ partitions).
      - n/a
      - n/a
      - flat timing PASS
+   * - `rate_violation <rate_violation.rst>`__ (Clean build, 81cc7ff)
+     - detector
+     - whole sign-off (``--record``), stopped unfinished
+     - 27,073 routed (flow)
+     - +0.9
+     - 0
+     - +28.0 (SS), +12.3 (FF)
+     - n/a
+     - drc passed
+     - 24 checks passed; stopped in macros, IR and routing after about 4 h; no verdict
