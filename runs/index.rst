@@ -420,3 +420,13 @@ partitions).
      - n/a
      - drc passed
      - 24 checks passed; stopped in macros, IR and routing after about 4 h; no verdict
+   * - `rate_violation <rate_violation.rst>`__ (Clean build, 81cc7ff, run at 8637226)
+     - detector
+     - whole sign-off (``--record``)
+     - 27,073 routed (flow)
+     - +0.9
+     - 0
+     - +28.0 (SS), +12.3 (FF)
+     - n/a
+     - 0 router violations, drc passed
+     - SIGNOFF PASS detector, 29 passed; 18,372 s, 35.7 GiB

@@ -368,50 +368,67 @@ revisions and their checks, the partition hashes, the slack check of the revisio
 and the self-tests of the trim, the shift-mode hold edit, the marker check, the
 check cases, the slack check, flat timing, the ECO stage and the partition check.
 
-The top's whole run on the clean build (``--record``, -j 10, started at 81cc7ff with
-nothing else heavy beside it but the flow steps above) had passed these checks when
-the session's time for landing ran out, and was stopped there without a verdict; it
-wrote no rows to ``runs/signoff.csv``:
+A first whole run of the clean top (started at 81cc7ff) was stopped after about
+4 h, unfinished, when a session's time for landing ran out, with 24 checks passed.
+A second whole run of the same layout (``make signoff-run-detector
+signoff_after_detector=``, ``--record``, -j 10, started at 8637226 with nothing
+beside it; the layout and every input of the first run unchanged) gave SIGNOFF PASS
+in 18,372 s (5.1 h), its largest process at 35.7 GiB and the machine at 39.4 GiB
+used at its peak (read every 30 s):
 
 .. code-block:: text
 
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 213 s
-   PASS  structure    6 of 6 items passed, 214 s
-   PASS  equiv        6 of 6 items passed, 227 s
-   PASS  design       14 of 14 items passed, 228 s
-   PASS  rtl          6 of 6 items passed, 243 s
-   PASS  bench        16 of 16 items passed, 562 s
-   PASS  coverage     3 of 3 items passed, 660 s
-   PASS  gatesim      24 of 24 items passed, 672 s
-   PASS  mutants      2 of 2 items passed, 1177 s
-   PASS  crossings    8 of 8 items passed, 4113 s
-   PASS  placement    4 of 4 items passed, 5364 s
-   PASS  lvs          7 of 7 items passed, 6127 s
-   PASS  electrical   13 of 13 items passed, 6800 s
-   PASS  slack        36 of 36 items passed, 6800 s
-   PASS  parasitics   3 of 3 items passed, 6810 s
-   PASS  corners      11 of 11 items passed, 6810 s
-   PASS  drc          3 of 3 items passed, 7634 s
-   PASS  power        4 of 4 items passed, 9006 s
-   PASS  clocks       16 of 16 items passed, 9939 s
-   PASS  exceptions   3 of 3 items passed, 9939 s
-   PASS  constrained  19 of 19 items passed, 9939 s
-   PASS  sdc          21 of 21 items passed, 9940 s
-   PASS  grid         7 of 7 items passed, 13092 s
+   PASS  size         2 of 2 items passed, 266 s
+   PASS  structure    6 of 6 items passed, 267 s
+   PASS  equiv        6 of 6 items passed, 278 s
+   PASS  design       14 of 14 items passed, 278 s
+   PASS  rtl          6 of 6 items passed, 463 s
+   PASS  bench        16 of 16 items passed, 616 s
+   PASS  coverage     3 of 3 items passed, 821 s
+   PASS  gatesim      24 of 24 items passed, 830 s
+   PASS  mutants      2 of 2 items passed, 1430 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 3146 s
+   PASS  lvs          7 of 7 items passed, 4015 s
+   PASS  crossings    8 of 8 items passed, 6432 s
+   PASS  drc          3 of 3 items passed, 8040 s
+   PASS  grid         7 of 7 items passed, 9843 s
+   PASS  power        4 of 4 items passed, 10431 s
+   PASS  electrical   13 of 13 items passed, 11072 s
+   PASS  slack        36 of 36 items passed, 11077 s
+   PASS  parasitics   3 of 3 items passed, 11080 s
+   PASS  corners      11 of 11 items passed, 11080 s
+   PASS  macros       11 of 11 items passed, 13461 s
+   PASS  ir           2 of 2 items passed, 14905 s
+   PASS  exceptions   3 of 3 items passed, 15350 s
+   PASS  constrained  19 of 19 items passed, 15350 s
+   PASS  clocks       16 of 16 items passed, 15350 s
+   PASS  sdc          21 of 21 items passed, 15352 s
+   PASS  routing      6 of 6 items passed, 18325 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS detector: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: setup_slack_ns=0.000902 hold_slack_ns=0.012315 power_mw=315.7 wire_length_um=9.0737e+05
+            cell_area_um2=3658.7 timed_endpoints=27253
 
-Not finished when it was stopped after about 4 h: macros, ir (its VDD rail done, VSS
-running), routing (5 of its tiles done), levels, goals and the record. The run was
-slower than the previous top run (its placement check at 5,364 s against 1,794 s),
-since the FEC revision's stage, equivalence and the hand-off views ran beside its
-first two hours. The mutant check left the seven survivors of the fifth record. The slack
-check's reports (worst of every path group, the run's own folder):
+It wrote the top's rows of ``runs/signoff.csv``. The mutant check left the seven
+survivors of the fifth record. The slack check's worst of every mode and corner:
 
 =========== ========================= ==============================================
 mode        worst hold (SS / TT / FF)  worst setup at SS
 =========== ========================= ==============================================
-func        +28.0 / +21.8 / +12.3 ps   +0.9 ps (spine hop into bank 3,
-                                       ``g_engine[3].u_bank.out_data[110]``); the
-                                       scan inputs into engines 0 and 3 +9.6 ps
+func        +28.0 / +21.8 / +12.3 ps   +0.9 ps (``u_feeder/spine_data[878]`` to
+                                       ``g_engine[3].u_bank.out_data[110]``); setup
+                                       at FF +185.2 ps
 shift       +28.0 / +21.8 / +12.3 ps   +4,701.5 ps
 =========== ========================= ==============================================
+
+Worst hold in every corner is ``ring_in_data[15]`` into the ring node. Other figures
+of the run: static IR drop 1.36% on VDD and 1.43% on VSS (limit 1.5% for the
+level), 315.7 mW on the workload, 0 router violations, opens and shorts over 28,866
+signal nets, 907,368 um of signal wire.

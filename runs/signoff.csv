@@ -1,19 +1,19 @@
 name,figure,value
 detector,bench_latency_cycles,834
 detector,bench_symbols_per_cycle,7
-detector,cell_area_um2,3686.73
+detector,cell_area_um2,3658.75
 detector,core_area_um2,313356
 detector,die_area_um2,318346
 detector,excepted_endpoints,10524
 detector,exceptions,15
-detector,hold_slack_ns,0.007173
+detector,hold_slack_ns,0.012315
 detector,max_delays_ns,18.741
 detector,period_ns,0.741
-detector,power_mw,316.217
-detector,setup_slack_ns,0.023613
+detector,power_mw,315.698
+detector,setup_slack_ns,0.000902
 detector,synth_cells,11026
 detector,timed_endpoints,27253
-detector,wire_length_um,907427
+detector,wire_length_um,907368
 detector_eco,bench_latency_cycles,834
 detector_eco,bench_symbols_per_cycle,7
 detector_eco,cell_area_um2,3711.95
