@@ -432,3 +432,12 @@ Worst hold in every corner is ``ring_in_data[15]`` into the ring node. Other fig
 of the run: static IR drop 1.36% on VDD and 1.43% on VSS (limit 1.5% for the
 level), 315.7 mW on the workload, 0 router violations, opens and shorts over 28,866
 signal nets, 907,368 um of signal wire.
+
+After the run, ``make flat-timing targets`` on the same build passed again with the
+same figures: FLAT TIMING PASS (+7.08 ps setup at SS on the bank-3 hop, +9.61 ps hold
+at FF) and TARGETS PASS (SLVT: top 26.4%, feeder 21.9%, engine 19.3%; utilization
+65.9% and 66.0%).
+
+Not run: the FEC revision's whole run on the new RTL, and a release. For long
+stretches of the top's run one tool ran at a time (seen in the process list), so a
+whole run of either top takes about five hours alone.
