@@ -82,13 +82,13 @@ The partitions' flow settings hold their cores at these sizes (``core_size``),
 so the feeder kept its outline when its RTL changed at 8ff304c for the rules
 after a rate violation (specification, Rate rule and dropped spans).
 
-========== ======================= ============ ===========
-level      die (width x height)    area         aspect
-========== ======================= ============ ===========
-engine     129.114 x 192.510 um    24,855.7 um2 1:1.49
-feeder     141.642 x 281.070 um    39,811.3 um2 1:1.98
-detector   712.422 x 446.850 um    318,345.8 um2 1.59:1
-========== ======================= ============ ===========
+========== ======================= ============== ===========
+level      die (width x height)    area           aspect
+========== ======================= ============== ===========
+engine     129.114 x 192.510 um    24,855.7 um2   1:1.49
+feeder     141.642 x 281.070 um    39,811.3 um2   1:1.98
+detector   712.422 x 446.850 um    318,345.8 um2  1.59:1
+========== ======================= ============== ===========
 
 The block's area holds the five partitions (4 x 24,855.7 + 39,811.3 = 139,234.3
 um2, 43.7% of the die), the channels between them and the top's corridors.

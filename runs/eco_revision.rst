@@ -97,7 +97,7 @@ Excerpt of the second run's log::
     SIGNOFF PASS detector_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Port slacks: 330 ps in the base, 405 ps in the revision
-------------------------------------------------------
+-------------------------------------------------------
 
 ``make eco-ports`` times the FEC-side ports of both layouts in OpenSTA sessions from
 their OpenRCX SPEFs (equal to sign-off's), the base with its own SDC (330 ps) and the

@@ -241,13 +241,13 @@ files no longer build (see Clean build below), passed every check that it reache
 memory, in its routing check and before its verdict. A function check of the
 changed bench had been started beside it. The figures of its slack check:
 
-=========== ========================= ==============================================
-mode        worst hold (SS / TT / FF)  worst setup at SS
-=========== ========================= ==============================================
-func        +9.17 / +21.64 / +10.70 ps +1.00 ps (spine hop into bank 3,
-                                       ``g_engine[3].u_bank.out_data[105]``)
-shift       +9.17 / +21.64 / +10.70 ps +4,551.6 ps
-=========== ========================= ==============================================
+=========== ========================== ==============================================
+mode        worst hold (SS / TT / FF)   worst setup at SS
+=========== ========================== ==============================================
+func        +9.17 / +21.64 / +10.70 ps  +1.00 ps (spine hop into bank 3,
+                                        ``g_engine[3].u_bank.out_data[105]``)
+shift       +9.17 / +21.64 / +10.70 ps  +4,551.6 ps
+=========== ========================== ==============================================
 
 Its routing, levels and goals checks were then run alone (``--only``, -j 10, own
 folder):
