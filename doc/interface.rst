@@ -67,8 +67,8 @@ back-pressure.
 
 The rate rule of the specification (at most 28 valid words in any 32 cycles
 and at most 448 in any 512) is the sender's. A word that breaks it is counted
-but not used, its span is dropped, and STATUS.over_rate is set. Later spans can
-then be dropped or sub-blocks skipped (specification, Rate rule and dropped
+but not used, and STATUS.over_rate is set. Its span and later ones can then be
+dropped, or their sub-blocks skipped (specification, Rate rule and dropped
 spans). Once no word is flagged from word n on, every sub-block that starts
 at word n + 421 or later is exact again.
 
