@@ -16,20 +16,20 @@ detector,timed_endpoints,27253
 detector,wire_length_um,907368
 detector_eco,bench_latency_cycles,834
 detector_eco,bench_symbols_per_cycle,7
-detector_eco,cell_area_um2,3711.95
+detector_eco,cell_area_um2,3692.5
 detector_eco,core_area_um2,313356
 detector_eco,die_area_um2,318346
-detector_eco,eco_cells,273
+detector_eco,eco_cells,270
 detector_eco,excepted_endpoints,10524
 detector_eco,exceptions,15
-detector_eco,hold_slack_ns,0.007173
+detector_eco,hold_slack_ns,0.012315
 detector_eco,max_delays_ns,18.741
 detector_eco,period_ns,0.741
-detector_eco,power_mw,316.454
-detector_eco,setup_slack_ns,0.010238
+detector_eco,power_mw,316.015
+detector_eco,setup_slack_ns,0.000902
 detector_eco,synth_cells,11026
 detector_eco,timed_endpoints,27253
-detector_eco,wire_length_um,911544
+detector_eco,wire_length_um,911824
 engine,bench_latency_cycles,834
 engine,bench_symbols_per_cycle,7
 engine,cell_area_um2,8792.57
