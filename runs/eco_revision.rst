@@ -239,3 +239,61 @@ The revision after routing: the extrinsic pins on the east half of the north edg
 
 Its north-east corner, x 560 to 712 um and y 300 to 447 um: the runs from the
 extrinsic registers to the north edge.
+
+Whole run on the new RTL
+------------------------
+
+The sections above are of release 1.0's revision. On the feeder's new RTL (8ff304c,
+spans after a rate violation) the revision was made again by ``make eco`` on the clean
+base of 81cc7ff (270 of 27,073 cells added or moved). Its whole run,
+``signoff run -j 10 --record signoff/detector_eco.toml`` at 914467a on that clean build
+(the build of 914467a and of a fresh clone of it are the same byte for byte: every
+level's routed DEF), alone on the machine, took 11,124 s with a largest process of
+39.9 GiB. Excerpt of its log::
+
+   PASS  bench        16 of 16 items passed, 418 s
+   PASS  coverage     3 of 3 items passed, 424 s
+   PASS  gatesim      24 of 24 items passed, 524 s
+   PASS  mutants      2 of 2 items passed, 860 s
+   PASS  frozen       7 of 7 items passed, 885 s
+   PASS  grid         7 of 7 items passed, 3553 s
+   PASS  slack        36 of 36 items passed, 5993 s
+   PASS  lvs          7 of 7 items passed, 6467 s
+   PASS  power        4 of 4 items passed, 7256 s
+   PASS  clocks       16 of 16 items passed, 7604 s
+   PASS  drc          3 of 3 items passed, 7888 s
+   PASS  macros       11 of 11 items passed, 8517 s
+   PASS  ir           2 of 2 items passed, 9533 s
+   PASS  routing      6 of 6 items passed, 11087 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS detector_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures replace the revision's rows of ``runs/signoff.csv`` (1c41e6f):
+
+=========================== ============================== ==============================
+figure                      release 1.0's revision         new RTL (914467a)
+=========================== ============================== ==============================
+setup at SS, func (worst)   +10.24 ps (``apr_llr[51]``)    +0.90 ps (``u_feeder/spine_data[878]``
+                                                           to ``g_engine[3].u_bank.out_data[110]``)
+hold, func, SS / TT / FF    +7.17 ps at FF                 +28.0 / +21.8 / +12.3 ps
+                                                           (``ring_in_data[15]``)
+power                       316.5 mW                       316.0 mW
+IR drop, VDD / VSS          1.36% / 1.43%                  1.36% / 1.43% (8.56 / 9.02 mV)
+cells added or moved        273 (limit 532)                270 (limit 541)
+signal wire                 911,544 um                     911,824 um
+=========================== ============================== ==============================
+
+The worst setup and hold paths are the base's: the revision moves no cell on them.
+At TT and FF the worst setup is on the a-priori inputs (``apr_llr[61]``, +106.6 ps;
+``apr_llr[84]``, +151.3 ps). Routing: 0 router violations, 0 opens and 0
+shorts over 28,768 signal nets. The mutant check left the same seven survivors as the
+base's whole run (fifth record).
+
+After the run, ``make flat-timing-detector_eco targets-detector_eco
+slack-detector_eco eco-ports`` on the same build passed: FLAT TIMING PASS (+7.08 ps
+setup at SS, +9.61 ps hold at FF), TARGETS PASS (SLVT of the revision's top 27.6%),
+every negative slack listed (there is none), and every port above its floor (a-priori
+inputs +15.11 ps setup at SS, +17.60 ps hold at FF; extrinsic outputs +142.25 ps and
++57.65 ps).

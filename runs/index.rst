@@ -430,3 +430,33 @@ partitions).
      - n/a
      - 0 router violations, drc passed
      - SIGNOFF PASS detector, 29 passed; 18,372 s, 35.7 GiB
+   * - `eco_revision <eco_revision.rst>`__ (Whole run on the new RTL, 914467a)
+     - detector_eco
+     - whole sign-off (``--record``)
+     - 27,073 routed base, 270 added or moved
+     - +0.9
+     - 0
+     - +28.0 (SS), +12.3 (FF)
+     - n/a
+     - 0 router violations, drc passed
+     - SIGNOFF PASS detector_eco, 30 passed; 11,124 s, 39.9 GiB
+   * - `eco_revision <eco_revision.rst>`__ (Whole run on the new RTL, 914467a)
+     - detector_eco, flat
+     - flat timing (the revision's timing-stage SPEF, the partitions' sign-off SPEFs)
+     - n/a
+     - +7.08 (spine hop into bank 3)
+     - 0
+     - +9.61 (FF)
+     - n/a
+     - n/a
+     - flat timing PASS, targets PASS
+   * - `release_1_1 <release_1_1.rst>`__ (fresh clone, run at 1c41e6f, ``--release``)
+     - engine, feeder
+     - whole sign-off of each partition, side by side
+     - 59,310 and 88,212 routed
+     - +23.7 and +9.0
+     - 0
+     - +12.3 and +12.2 (FF)
+     - n/a
+     - 0 router violations, drc passed
+     - SIGNOFF PASS engine and feeder, 29 passed each, record 16 of 16; tops not run

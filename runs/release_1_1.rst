@@ -1,0 +1,88 @@
+Release 1.1 (not finished)
+==========================
+
+Release 1.1 is to be the release of the feeder's new RTL (8ff304c, spans after a rate
+violation). It is made level by level from a fresh clone of the project, with a
+build folder of its own that started empty. Each level's whole run is made with ``--release``, which holds every
+recorded figure to ``runs/signoff.csv`` and allows nothing open.
+
+Build
+-----
+
+The clone was taken at 914467a and built with::
+
+    make -j 1 all eco timing-detector_eco ir-sources-check handoff-detector_eco
+
+(exit 0). Every level's routed DEF, the FEC revision's included, is the same byte
+for byte as in the clean build of 81cc7ff on which the whole runs of the tops were
+made. The clone was then brought to 1c41e6f, which adds the FEC revision's record to
+``runs/signoff.csv`` and changes no input of any stage, and each run below was made
+there.
+
+Runs
+----
+
+The partitions' runs went side by side (``make -j 2 signoff-run-engine
+signoff-run-feeder SIGNOFF_FLAGS=--release``); for their first ten minutes the
+FEC revision's flat timing and port checks ran beside them in the working copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - wall time
+     - largest process
+   * - engine
+     - SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+     - 1,818 s
+     - 10.9 GiB
+   * - feeder
+     - SIGNOFF PASS feeder: 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+     - 2,407 s
+     - 8.5 GiB
+   * - detector (base top)
+     - not run
+     -
+     -
+   * - detector_eco (FEC revision)
+     - not run
+     -
+     -
+
+Both partitions' ``record`` check passed 16 of 16 items, each recorded figure within
+its bound of the record of c9ca8ca. Excerpt of the engine's log::
+
+   PASS  slack        36 of 36 items passed, 625 s
+   PASS  routing      6 of 6 items passed, 1228 s
+   PASS  bench        15 of 15 items passed, 1387 s
+   PASS  drc          3 of 3 items passed, 1650 s
+   PASS  ir           2 of 2 items passed, 1698 s
+   PASS  mutants      2 of 2 items passed, 1788 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and of the feeder's::
+
+   PASS  slack        36 of 36 items passed, 1114 s
+   PASS  routing      6 of 6 items passed, 1804 s
+   PASS  bench        15 of 15 items passed, 776 s
+   PASS  drc          3 of 3 items passed, 2223 s
+   PASS  ir           2 of 2 items passed, 2182 s
+   PASS  mutants      2 of 2 items passed, 2395 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS feeder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures of the two runs: engine setup +23.7 ps at SS, hold +12.3 ps at FF, 50.7 mW,
+410,908 um of signal wire; feeder setup +9.0 ps at SS, hold +12.2 ps at FF, 89.5 mW,
+701,179 um.
+
+Not run
+-------
+
+The whole runs of the base top and of the FEC revision with ``--release``: each took
+3 to 5 hours alone in its ``--record`` run (8637226 and 914467a), and with the
+partitions' runs and the build they do not fit the time that was left. Until both
+pass, release 1.0 (ac77040, the RTL before 8ff304c) is the last release.

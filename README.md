@@ -11,7 +11,7 @@ partitions.
 
 ![detector after routing](runs/images/detector_routed.png)
 
-**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL every level of the base passes sign-off (SIGNOFF PASS): the engine and the feeder in their whole runs at c9ca8ca, whose layouts the current commit builds byte for byte, and the top, rebuilt from a clean checkout after the stamps of its stages were found to miss the partitions' views, in its whole run at 8637226 (layout of 81cc7ff, 29 checks). The FEC revision's stage passes its own checks on that top, but the revision has had no whole run on the new RTL, and no release has been made of it. Release 1.0 stays the last release, of the RTL before 8ff304c.**
+**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL every level of both revisions passes sign-off (SIGNOFF PASS) in a whole `--record` run: the engine and the feeder at c9ca8ca, whose layouts the current commit builds byte for byte; the top at 8637226 (clean build of 81cc7ff, 29 checks); the FEC revision at 914467a on that build (30 checks). Release 1.1, of the new RTL, is not finished: from a fresh clone at 1c41e6f the engine and the feeder pass their `--release` runs (29 checks each, every recorded figure held), and the two tops' `--release` runs have not been made. Release 1.0 stays the last release, of the RTL before 8ff304c. Every figure below names the run it comes from.**
 
 - Rate violations (8ff304c, [record](runs/rate_violation.rst)): a sub-block whose
   turn comes less than 512 cycles after its slot's last launch is skipped and counted,
@@ -25,7 +25,11 @@ partitions.
   (28 checks, run at c9ca8ca): setup +9.0 ps at SS, hold +12.2 ps at FF; SIGNOFF PASS
   detector (29 checks, run at 8637226 on the clean build of 81cc7ff, 18,372 s, largest
   process 35.7 GiB): setup +0.9 ps at SS, hold +12.3 ps at FF, IR drop 1.36% / 1.43%
-  (VDD / VSS), 315.7 mW, 0 router violations. The feeder's
+  (VDD / VSS), 315.7 mW, 0 router violations; SIGNOFF PASS detector_eco (30 checks,
+  run at 914467a on the same build, 11,124 s, largest process 39.9 GiB): the same
+  setup and hold paths, IR drop 1.36% / 1.43%, 316.0 mW, 0 router violations, 270
+  cells added or moved ([record](runs/eco_revision.rst), Whole run on the new RTL).
+  The feeder's
   first run missed hold by 10.7 ps at FF in the shift mode, from `scan_en` to a former
   flop beside its port. Three mends missed (two shift-mode hold passes in the
   feeder's flow, which moved its timing views so far that the top no longer routed,
@@ -57,6 +61,9 @@ partitions.
   them (15 and 103, a reset write of one array element disabled) are exercised by no
   run, since no run resets the core while that element is set; after such a reset
   15 shows only through an RTL assertion.
+- Release 1.1, partitions ([record](runs/release_1_1.rst)): SIGNOFF PASS engine and
+  feeder with `--release` from a fresh clone at 1c41e6f with its own build (29 checks
+  each, record 16 of 16 items). The tops' release runs are not made.
 - Release 1.0 ([record](runs/release_1_0.rst)): one `make signoff
   SIGNOFF_FLAGS=--release` on a clean clone of ac77040 gave SIGNOFF PASS at every
   level of both revisions, every figure equal to the record of that time.
@@ -64,7 +71,7 @@ partitions.
 Figures name their run. In the table below, the partitions' figures on the new RTL
 come from their whole runs at c9ca8ca, whose layouts the current commit builds byte
 for byte; the top's come from its whole run at 8637226 on the clean build of 81cc7ff, the FEC
-revision's new figures from its stage on that build, as named; the partitions' IR drop
+revision's from its whole run at 914467a on that build, as named; the partitions' IR drop
 and power and the remaining rows are release 1.0's.
 Figures that rest on the SRAMs' single-corner timing views (the partitions' timing,
 and through their views the top's) or on the macro power of the requirements (power
@@ -74,9 +81,9 @@ and IR drop) are estimates.
 
 | target | required | measured | where |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | whole runs on the new RTL: engine +23.7 ps setup, +12.3 ps hold; feeder +9.0 ps setup, +12.2 ps hold (FF). Top, whole run at 8637226 (clean build of 81cc7ff): +0.90 ps setup at SS (spine hop into bank 3), hold +28.0 / +21.8 / +12.3 ps (SS / TT / FF), the same to 0.1 ps as the flow's `make timing-detector`; flat timing PASS, +7.08 ps setup at SS on the same hop, +9.61 ps hold at FF. Release 1.0: feeder +17.3 / +11.6 ps, top +23.6 / +7.2 ps, flat +17.06 / +7.20 ps; FEC revision top +10.24 / +7.17 ps, flat +6.25 / +7.20 ps. Partition timing rests on the SRAMs' single-corner views (estimates) | [rate violations](runs/rate_violation.rst), [release](runs/release_1_0.rst), [FEC revision](runs/eco_revision.rst) |
+| core clock, SS 0.63 V 100 C, 5% OCV | 741 ps | whole runs on the new RTL: engine +23.7 ps setup, +12.3 ps hold; feeder +9.0 ps setup, +12.2 ps hold (FF). Top, whole run at 8637226 (clean build of 81cc7ff): +0.90 ps setup at SS (spine hop into bank 3), hold +28.0 / +21.8 / +12.3 ps (SS / TT / FF), the same to 0.1 ps as the flow's `make timing-detector`; flat timing PASS, +7.08 ps setup at SS on the same hop, +9.61 ps hold at FF. FEC revision top, whole run at 914467a on the same build: +0.90 ps setup at SS (the same hop), hold +28.0 / +21.8 / +12.3 ps; flat timing PASS, +7.08 / +9.61 ps. Release 1.0: feeder +17.3 / +11.6 ps, top +23.6 / +7.2 ps, flat +17.06 / +7.20 ps; FEC revision top +10.24 / +7.17 ps, flat +6.25 / +7.20 ps. Partition timing rests on the SRAMs' single-corner views (estimates) | [rate violations](runs/rate_violation.rst), [FEC revision](runs/eco_revision.rst), [release](runs/release_1_0.rst) |
 | FEC-side port budgets | 330 ps (base), 405 ps (FEC revision) | clean build of 81cc7ff (`make eco-ports`): base a-priori inputs +37.56 ps setup at SS, +28.91 ps hold at FF, extrinsic outputs +156.77 / +59.16 ps; FEC revision +15.11 / +17.60 ps and +142.25 / +57.65 ps; every port above its floor. Release 1.0: base a-priori inputs +29.11 / +20.64 ps, extrinsic outputs +177.83 / +62.33 ps; FEC revision +10.24 / +12.81 ps and +130.44 / +66.65 ps (`make eco-ports`) | [FEC revision](runs/eco_revision.rst) |
-| ECO after netlist freeze | at most 2% of the top's instances added or moved, clock tree frozen, equivalent to the base RTL | clean base of 81cc7ff, FEC revision stage (flow): 4 added, 266 moved, 270 of 27,073 (1.00%, limit 541), clock cells and sinks unchanged, 0 of 327 clock wires moved, EQUIVALENT, chains flushed (`make verify-detector_eco`); its whole run not done. Release 1.0: 273 of 26,625 (1.03%, limit 532), sign-off goal `eco_cells` passes, [frozen] items pass, EQUIVALENT, 12 chains flushed | [FEC revision](runs/eco_revision.rst) |
+| ECO after netlist freeze | at most 2% of the top's instances added or moved, clock tree frozen, equivalent to the base RTL | clean base of 81cc7ff, FEC revision stage (flow): 4 added, 266 moved, 270 of 27,073 (1.00%, limit 541), clock cells and sinks unchanged, 0 of 327 clock wires moved, EQUIVALENT, chains flushed (`make verify-detector_eco`); its whole run at 914467a: goal `eco_cells` 270 (at most 541), [frozen] 7 of 7 items pass. Release 1.0: 273 of 26,625 (1.03%, limit 532), sign-off goal `eco_cells` passes, [frozen] items pass, EQUIVALENT, 12 chains flushed | [FEC revision](runs/eco_revision.rst) |
 | throughput | 7 symbols per cycle | 7.000 | bench run `workload`, whole runs on the new RTL |
 | latency, sample to extrinsic | at most 900 cycles | 834 (worst, on the launch timeout) | bench run `workload` |
 | utilization of the partitions | 66% | feeder 65.99%, engine 65.96% (routed) | [routing](runs/routing_first.rst) |
@@ -84,9 +91,9 @@ and IR drop) are estimates.
 | channels between partitions | at most 10 um | 9.990 um, 4 channels, from 5e41f30 (10.038 um on every earlier layout, passed by a check that allowed a site's width) | [record](runs/top_channel_offsets.rst) |
 | outlines | block 1.6:1, feeder 1:2, engine 1:1.5 | 712.4 x 446.9 um (1.59:1), 141.6 x 281.1 um (1:1.98), 129.1 x 192.5 um (1:1.49), both revisions | [floorplan](doc/floorplan.rst) |
 | size | about 320,000 instances | 296,866 synthesized cells at release 1.0 (feeder 76,787, engines 4 x 52,262, top 11,031); routed: feeder 88,315, engine 59,310, top 26,625 (FEC revision 26,516). New RTL: feeder 77,246 synthesized (sign-off's count), 88,212 routed; top 27,073 routed (clean build of 81cc7ff, flow's final report) | [runs](runs/index.rst) |
-| clock skew and clock-pin slew | sign-off limits | every level passes (top: 16 of 16 items, both revisions; on the new RTL also the top's whole run at 8637226, 16 of 16); insertion across levels passes `make targets` | [release](runs/release_1_0.rst) |
-| router DRC, sign-off DRC and LVS | clean | every level passes, both revisions; DRC on the deck's sample windows, LVS traces metal to the cells' pins (the kit has no LVS deck); 0 router markers; on the new RTL also the top's whole run at 8637226 (DRC, LVS, 0 router violations) | [release](runs/release_1_0.rst) |
-| static IR drop | at most 3% per rail (1.5% per level) | estimates (macro power of the requirements): top VDD 1.36%, VSS 1.43% (the same in the top's whole run on the new RTL at 8637226); engine 1.02% / 1.04% and feeder 0.57% / 0.59%, fed at the top's M7 crossings; top plus partition per rail: VDD 2.38% (engine) and 1.93% (feeder), VSS 2.47% and 2.02%; FEC revision top VDD 1.36%, VSS 1.43% at 316.5 mW | [release](runs/release_1_0.rst) |
+| clock skew and clock-pin slew | sign-off limits | every level passes (top: 16 of 16 items, both revisions; on the new RTL also the whole runs of the top at 8637226 and of the FEC revision at 914467a, 16 of 16 each); insertion across levels passes `make targets` | [release](runs/release_1_0.rst) |
+| router DRC, sign-off DRC and LVS | clean | every level passes, both revisions; DRC on the deck's sample windows, LVS traces metal to the cells' pins (the kit has no LVS deck); 0 router markers; on the new RTL also the whole runs of the top at 8637226 and of the FEC revision at 914467a (DRC, LVS, 0 router violations) | [release](runs/release_1_0.rst) |
+| static IR drop | at most 3% per rail (1.5% per level) | estimates (macro power of the requirements): top VDD 1.36%, VSS 1.43% (the same in the top's whole run on the new RTL at 8637226); engine 1.02% / 1.04% and feeder 0.57% / 0.59%, fed at the top's M7 crossings; top plus partition per rail: VDD 2.38% (engine) and 1.93% (feeder), VSS 2.47% and 2.02%; FEC revision top VDD 1.36%, VSS 1.43% at 316.0 mW (whole run at 914467a; release 1.0: the same at 316.5 mW) | [release](runs/release_1_0.rst) |
 | equivalence of the last netlist with the RTL | proved | proved for the routed netlist of every level and of the FEC revision | `make verify-LEVEL`, `make verify-detector_eco`, sign-off `equiv` |
 | scan | full scan, chains flushed | two chains per partition and two at the top; every chain flushed, both revisions | `make verify-LEVEL` |
 | coverage | 90% of lines and branches | passes at every level (sign-off `coverage`, in CI) | `make ci` |
@@ -104,7 +111,9 @@ runs fed at the top's M7 crossings, timing as sign-off times it in the flow
 (`make timing-LEVEL`), hand-off views of every level and of the FEC revision, the FEC
 revision's plan, review, scripted stage with its self-test, flat timing, targets and
 partition hashes, the top's SIGNOFF PASS on the new RTL (whole run at 8637226 on the
-clean build of 81cc7ff, [record](runs/rate_violation.rst), Clean build), release 1.0: one `make signoff` from a clean checkout of ac77040
+clean build of 81cc7ff, [record](runs/rate_violation.rst), Clean build) and the FEC
+revision's (whole run at 914467a on that build, [record](runs/eco_revision.rst), Whole
+run on the new RTL), release 1.0: one `make signoff` from a clean checkout of ac77040
 with SIGNOFF PASS at every level of both revisions, each run with `--release`, and
 the rules after a rate violation in the specification, the feeder's RTL and the bench,
 and on the new RTL the engine's and the feeder's SIGNOFF PASS, the feeder's
@@ -115,16 +124,11 @@ and the router marker check at the end of routing, the trim and the sizing, with
 self-test.
 
 Open:
-- FEC revision on the new RTL: its stage passes its own checks on the clean base
-  (270 of 27,073 cells added or moved, limit 541; ports above their floors; setup
-  +0.89 ps at SS and hold +12.29 ps at FF timed as sign-off times it), and its
-  equivalence, scan flush, flat timing (the revision's timing-stage SPEF, +7.08 ps
-  setup, +9.61 ps hold), targets and hand-off views pass, but it has had no whole
-  run on the new RTL. A whole run of the top took 5.1 h at -j 10 alone (for long
-  stretches of its layout checks one tool ran at a time, by the process list), so the revision's run
-  and a release on the new RTL (which runs every level again) each need a session
-  of their own.
-- Release on the new RTL: not run. Release 1.0 (ac77040) is of the RTL before 8ff304c.
+- Release 1.1 on the new RTL ([record](runs/release_1_1.rst)): the partitions' `--release`
+  runs pass from a fresh clone at 1c41e6f; the base top's and the FEC revision's
+  `--release` runs are not made. A top's whole run took 3.1 h (FEC revision, 914467a) and
+  5.1 h (base, 8637226) at -j 10 alone, so the two need a session of their own, on the
+  same clone and build. Release 1.0 (ac77040) is of the RTL before 8ff304c.
 - The top's thinnest setup is the spine hop into bank 3
   (`g_engine[3].u_bank.out_data[110]`, +0.89 ps at SS timed as sign-off times it,
   +7.08 ps flat), which the flow's extraction reads up to 16 ps faster than sign-off,
