@@ -63,7 +63,10 @@ partitions.
   15 shows only through an RTL assertion.
 - Release 1.1, partitions ([record](runs/release_1_1.rst)): SIGNOFF PASS engine and
   feeder with `--release` from a fresh clone at 1c41e6f with its own build (29 checks
-  each, record 16 of 16 items). The tops' release runs are not made.
+  each, record 16 of 16 items), on the bench of 75fd1e9 (junk samples kept on through
+  r + 3 after a core reset), which their record runs at c9ca8ca predate. Mutant
+  survivors: feeder 3, 10 and 23 (105 now caught), engine 0, 24, 94, 101 and 103 (those of the third record). The
+  tops' release runs are not made.
 - Release 1.0 ([record](runs/release_1_0.rst)): one `make signoff
   SIGNOFF_FLAGS=--release` on a clean clone of ac77040 gave SIGNOFF PASS at every
   level of both revisions, every figure equal to the record of that time.
@@ -137,11 +140,6 @@ Open:
   views so far changed its clock tree and repair (twice so far that detailed routing
   no longer closed in the south corridor), and the top built on the edited feeder
   needed the post-route sizing of two scan outputs ([record](runs/rate_violation.rst)).
-- The partitions' whole runs (c9ca8ca) used the bench before 75fd1e9, which keeps
-  junk samples on through r + 3 after a core reset. On the changed bench, sign-off's
-  function checks (design, bench, coverage, mutants) passed at every level in the CI
-  run of 220053f, and the top's whole run on it passed bench and mutants (the same
-  seven survivors as the fifth record).
 - No bench run resets the core while an a-priori word or a write-queue entry is in
   flight, so two of the top's mutants (15 and 103) are not exercised; after such a
   reset 15 shows only through an RTL assertion ([fifth record](runs/mutants_fifth.rst)).
