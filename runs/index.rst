@@ -459,4 +459,14 @@ partitions).
      - +12.3 and +12.2 (FF)
      - n/a
      - 0 router violations, drc passed
-     - SIGNOFF PASS engine and feeder, 29 passed each, record 16 of 16; tops not run
+     - SIGNOFF PASS engine and feeder, 29 passed each, record 16 of 16
+   * - `release_1_1 <release_1_1.rst>`__ (fresh clone, run at 1c41e6f, ``--release``)
+     - detector
+     - whole sign-off, alone
+     - 27,073 routed
+     - +0.9
+     - 0
+     - +28.0 (SS), +12.3 (FF)
+     - n/a
+     - 0 router violations, drc passed
+     - SIGNOFF PASS detector, 30 passed, record 17 of 17; 9,991 s, 35.8 GiB

@@ -44,9 +44,10 @@ FEC revision's flat timing and port checks ran beside them in the working copy:
      - 2,407 s
      - 8.5 GiB
    * - detector (base top)
-     - not run
-     -
-     -
+     - SIGNOFF PASS detector: 30 passed; not applicable: frozen, antenna, rebuilt,
+       faults
+     - 9,991 s
+     - 35.8 GiB
    * - detector_eco (FEC revision)
      - not run
      -
@@ -79,10 +80,33 @@ Figures of the two runs: engine setup +23.7 ps at SS, hold +12.3 ps at FF, 50.7 
 410,908 um of signal wire; feeder setup +9.0 ps at SS, hold +12.2 ps at FF, 89.5 mW,
 701,179 um.
 
+The base top's run followed alone (``make signoff-run-detector SIGNOFF_FLAGS=--release
+signoff_after_detector=``, -j 10, 21:51 to 00:38 UTC). Its ``record`` check passed 17
+of 17 items. Excerpt of its log::
+
+   PASS  bench        16 of 16 items passed, 381 s
+   PASS  mutants      2 of 2 items passed, 695 s
+   PASS  lvs          7 of 7 items passed, 3722 s
+   PASS  drc          3 of 3 items passed, 4566 s
+   PASS  ir           2 of 2 items passed, 7274 s
+   PASS  slack        36 of 36 items passed, 7866 s
+   PASS  clocks       16 of 16 items passed, 8638 s
+   PASS  routing      6 of 6 items passed, 9964 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS detector: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The 15 figures that ``runs/signoff.csv`` holds for the top equal those of this run to the
+record's rounding. From its report: setup +0.902 ps at SS (the spine
+hop into bank 3), hold +28.0 / +21.8 / +12.3 ps at SS / TT / FF, 315.7 mW, IR drop
+1.43% on the worse rail, 907,368 um of signal wire, 0 router violations, 27,073
+placed cells. Mutant survivors 8, 15, 21, 26, 103, 105 and 107, the same as in the
+record run.
+
 Not run
 -------
 
-The whole runs of the base top and of the FEC revision with ``--release``: each took
-3 to 5 hours alone in its ``--record`` run (8637226 and 914467a), and with the
-partitions' runs and the build they do not fit the time that was left. Until both
-pass, release 1.0 (ac77040, the RTL before 8ff304c) is the last release.
+The FEC revision's whole run with ``--release``. It took 3.1 hours alone in its
+``--record`` run at 914467a. Until it passes, release 1.0 (ac77040, the RTL before
+8ff304c) is the last release.

@@ -11,7 +11,7 @@ partitions.
 
 ![detector after routing](runs/images/detector_routed.png)
 
-**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL every level of both revisions passes sign-off (SIGNOFF PASS) in a whole `--record` run: the engine and the feeder at c9ca8ca, whose layouts the current commit builds byte for byte; the top at 8637226 (clean build of 81cc7ff, 29 checks); the FEC revision at 914467a on that build (30 checks). Release 1.1, of the new RTL, is not finished: from a fresh clone at 1c41e6f the engine and the feeder pass their `--release` runs (29 checks each, every recorded figure held), and the two tops' `--release` runs have not been made. Release 1.0 stays the last release, of the RTL before 8ff304c. Every figure below names the run it comes from.**
+**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL every level of both revisions passes sign-off (SIGNOFF PASS) in a whole `--record` run: the engine and the feeder at c9ca8ca, whose layouts the current commit builds byte for byte; the top at 8637226 (clean build of 81cc7ff, 29 checks); the FEC revision at 914467a on that build (30 checks). Release 1.1, of the new RTL, is not finished: from a fresh clone at 1c41e6f the engine, the feeder (29 checks each) and the base top (30 checks) pass their `--release` runs, every recorded figure held, and the FEC revision's `--release` run has not been made. Release 1.0 stays the last release, of the RTL before 8ff304c. Every figure below names the run it comes from.**
 
 - Rate violations (8ff304c, [record](runs/rate_violation.rst)): a sub-block whose
   turn comes less than 512 cycles after its slot's last launch is skipped and counted,
@@ -65,8 +65,11 @@ partitions.
   feeder with `--release` from a fresh clone at 1c41e6f with its own build (29 checks
   each, record 16 of 16 items), on the bench of 75fd1e9 (junk samples kept on through
   r + 3 after a core reset), which their record runs at c9ca8ca predate. Mutant
-  survivors: feeder 3, 10 and 23 (105 now caught), engine 0, 24, 94, 101 and 103 (those of the third record). The
-  tops' release runs are not made.
+  survivors: feeder 3, 10 and 23 (105 now caught), engine 0, 24, 94, 101 and 103 (those of the third record).
+- Release 1.1, base top: SIGNOFF PASS detector with `--release` on the same clone and
+  build (30 checks, record 17 of 17 items, 9,991 s alone at -j 10, largest process
+  35.8 GiB): setup +0.90 ps at SS, hold +12.3 ps at FF, 315.7 mW, the same seven
+  mutant survivors as its record run. The FEC revision's release run is not made.
 - Release 1.0 ([record](runs/release_1_0.rst)): one `make signoff
   SIGNOFF_FLAGS=--release` on a clean clone of ac77040 gave SIGNOFF PASS at every
   level of both revisions, every figure equal to the record of that time.
@@ -127,11 +130,10 @@ and the router marker check at the end of routing, the trim and the sizing, with
 self-test.
 
 Open:
-- Release 1.1 on the new RTL ([record](runs/release_1_1.rst)): the partitions' `--release`
-  runs pass from a fresh clone at 1c41e6f; the base top's and the FEC revision's
-  `--release` runs are not made. A top's whole run took 3.1 h (FEC revision, 914467a) and
-  5.1 h (base, 8637226) at -j 10 alone, so the two need a session of their own, on the
-  same clone and build. Release 1.0 (ac77040) is of the RTL before 8ff304c.
+- Release 1.1 on the new RTL ([record](runs/release_1_1.rst)): the engine's, the feeder's
+  and the base top's `--release` runs pass from a fresh clone at 1c41e6f; the FEC
+  revision's `--release` run (3.1 h alone in its record run at 914467a) is not made.
+  Release 1.0 (ac77040) is of the RTL before 8ff304c.
 - The top's thinnest setup is the spine hop into bank 3
   (`g_engine[3].u_bank.out_data[110]`, +0.89 ps at SS timed as sign-off times it,
   +7.08 ps flat), which the flow's extraction reads up to 16 ps faster than sign-off,
