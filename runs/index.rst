@@ -470,3 +470,13 @@ partitions).
      - n/a
      - 0 router violations, drc passed
      - SIGNOFF PASS detector, 30 passed, record 17 of 17; 9,991 s, 35.8 GiB
+   * - `release_1_1 <release_1_1.rst>`__ (fresh clone, run at 1c41e6f, ``--release``)
+     - detector_eco
+     - whole sign-off, alone
+     - 27,073 routed base, 270 added or moved
+     - +0.9
+     - 0
+     - +28.0 (SS), +12.3 (FF)
+     - n/a
+     - 0 router violations, drc passed
+     - SIGNOFF PASS detector_eco, 31 passed, record 18 of 18; 10,453 s, 43.1 GiB

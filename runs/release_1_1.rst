@@ -1,7 +1,7 @@
-Release 1.1 (not finished)
-==========================
+Release 1.1
+===========
 
-Release 1.1 is to be the release of the feeder's new RTL (8ff304c, spans after a rate
+Release 1.1 is the release of the feeder's new RTL (8ff304c, spans after a rate
 violation). It is made level by level from a fresh clone of the project, with a
 build folder of its own that started empty. Each level's whole run is made with ``--release``, which holds every
 recorded figure to ``runs/signoff.csv`` and allows nothing open.
@@ -49,9 +49,9 @@ FEC revision's flat timing and port checks ran beside them in the working copy:
      - 9,991 s
      - 35.8 GiB
    * - detector_eco (FEC revision)
-     - not run
-     -
-     -
+     - SIGNOFF PASS detector_eco: 31 passed; not applicable: antenna, rebuilt, faults
+     - 10,453 s
+     - 43.1 GiB
 
 Both partitions' ``record`` check passed 16 of 16 items, each recorded figure within
 its bound of the record of c9ca8ca. Excerpt of the engine's log::
@@ -104,9 +104,38 @@ hop into bank 3), hold +28.0 / +21.8 / +12.3 ps at SS / TT / FF, 315.7 mW, IR dr
 placed cells. Mutant survivors 8, 15, 21, 26, 103, 105 and 107, the same as in the
 record run.
 
-Not run
--------
+The FEC revision's run followed alone (``make signoff-run-detector_eco
+SIGNOFF_FLAGS=--release signoff_after_detector_eco=``, -j 10, 00:38 to 03:32 UTC).
+Its ``record`` check passed 18 of 18 items, and the 16 figures that ``runs/signoff.csv``
+holds for the revision equal those of this run to the record's rounding. Excerpt of
+its log::
 
-The FEC revision's whole run with ``--release``. It took 3.1 hours alone in its
-``--record`` run at 914467a. Until it passes, release 1.0 (ac77040, the RTL before
-8ff304c) is the last release.
+   PASS  mutants      2 of 2 items passed, 908 s
+   PASS  frozen       7 of 7 items passed, 934 s
+   PASS  slack        36 of 36 items passed, 4325 s
+   PASS  drc          3 of 3 items passed, 4773 s
+   PASS  lvs          7 of 7 items passed, 5112 s
+   PASS  ir           2 of 2 items passed, 8778 s
+   PASS  routing      6 of 6 items passed, 10415 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS detector_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+From its report: setup +0.902 ps at SS (the base's spine hop into bank 3), hold
++28.0 / +21.8 / +12.3 ps at SS / TT / FF, 316.0 mW, IR drop 1.43% on the worse rail,
+911,824 um of signal wire, 0 router violations, goal ``eco_cells`` 270 (at most 541).
+Mutant survivors 8, 15, 21, 26, 103, 105 and 107, as in the base top's run.
+
+Every level's final DEF and GDS in the clone is the same byte for byte as in the clean
+build of 81cc7ff (SHA-256, first eight digits): detector d7ccadfa / 323ea84c,
+detector_eco 56a13e3a / 8bbf33ab, engine 1547e4dc / 18751108, feeder 9d5fd02c /
+fbdb5d1c.
+
+Not run in the clone
+--------------------
+
+Flat timing, the target checks, the partition hashes, the slack check and the port
+table of each revision were started in the clone once the last run ended, and are not
+part of this record. They passed on the clean build of 81cc7ff, whose layouts are the
+same byte for byte (`FEC revision <eco_revision.rst>`__, Whole run on the new RTL).

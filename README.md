@@ -11,7 +11,7 @@ partitions.
 
 ![detector after routing](runs/images/detector_routed.png)
 
-**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL every level of both revisions passes sign-off (SIGNOFF PASS) in a whole `--record` run: the engine and the feeder at c9ca8ca, whose layouts the current commit builds byte for byte; the top at 8637226 (clean build of 81cc7ff, 29 checks); the FEC revision at 914467a on that build (30 checks). Release 1.1, of the new RTL, is not finished: from a fresh clone at 1c41e6f the engine, the feeder (29 checks each) and the base top (30 checks) pass their `--release` runs, every recorded figure held, and the FEC revision's `--release` run has not been made. Release 1.0 stays the last release, of the RTL before 8ff304c. Every figure below names the run it comes from.**
+**Status: the feeder's RTL changed at 8ff304c (spans after a rate violation), so release 1.0 (commit ac77040) no longer matches the RTL. On the new RTL every level of both revisions passes sign-off (SIGNOFF PASS) in a whole `--record` run: the engine and the feeder at c9ca8ca, whose layouts the current commit builds byte for byte; the top at 8637226 (clean build of 81cc7ff, 29 checks); the FEC revision at 914467a on that build (30 checks). Release 1.1, of the new RTL, is cut at commit 1c41e6f: from a fresh clone of it with its own build folder, every level of both revisions passes its `--release` run (engine and feeder 29 checks each, base top 30, FEC revision 31), every recorded figure held ([record](runs/release_1_1.rst)). Release 1.0 (ac77040) is of the RTL before 8ff304c. Every figure below names the run it comes from.**
 
 - Rate violations (8ff304c, [record](runs/rate_violation.rst)): a sub-block whose
   turn comes less than 512 cycles after its slot's last launch is skipped and counted,
@@ -69,7 +69,13 @@ partitions.
 - Release 1.1, base top: SIGNOFF PASS detector with `--release` on the same clone and
   build (30 checks, record 17 of 17 items, 9,991 s alone at -j 10, largest process
   35.8 GiB): setup +0.90 ps at SS, hold +12.3 ps at FF, 315.7 mW, the same seven
-  mutant survivors as its record run. The FEC revision's release run is not made.
+  mutant survivors as its record run.
+- Release 1.1, FEC revision: SIGNOFF PASS detector_eco with `--release` on the same
+  clone and build (31 checks, record 18 of 18 items, 10,453 s alone at -j 10, largest
+  process 43.1 GiB): setup +0.90 ps at SS, hold +12.3 ps at FF, 316.0 mW, goal
+  `eco_cells` 270 (at most 541). Flat timing, targets, partition hashes, slack check
+  and port table were not rerun in the clone; they passed on the clean build of
+  81cc7ff, whose every final DEF and GDS is the clone's byte for byte.
 - Release 1.0 ([record](runs/release_1_0.rst)): one `make signoff
   SIGNOFF_FLAGS=--release` on a clean clone of ac77040 gave SIGNOFF PASS at every
   level of both revisions, every figure equal to the record of that time.
@@ -120,7 +126,9 @@ partition hashes, the top's SIGNOFF PASS on the new RTL (whole run at 8637226 on
 clean build of 81cc7ff, [record](runs/rate_violation.rst), Clean build) and the FEC
 revision's (whole run at 914467a on that build, [record](runs/eco_revision.rst), Whole
 run on the new RTL), release 1.0: one `make signoff` from a clean checkout of ac77040
-with SIGNOFF PASS at every level of both revisions, each run with `--release`, and
+with SIGNOFF PASS at every level of both revisions, each run with `--release`,
+release 1.1 of the new RTL (1c41e6f, SIGNOFF PASS at every level of both revisions
+in `--release` runs from a fresh clone), and
 the rules after a rate violation in the specification, the feeder's RTL and the bench,
 and on the new RTL the engine's and the feeder's SIGNOFF PASS, the feeder's
 post-route shift-mode hold edit and the top's post-route sizing, each scripted with
@@ -130,10 +138,6 @@ and the router marker check at the end of routing, the trim and the sizing, with
 self-test.
 
 Open:
-- Release 1.1 on the new RTL ([record](runs/release_1_1.rst)): the engine's, the feeder's
-  and the base top's `--release` runs pass from a fresh clone at 1c41e6f; the FEC
-  revision's `--release` run (3.1 h alone in its record run at 914467a) is not made.
-  Release 1.0 (ac77040) is of the RTL before 8ff304c.
 - The top's thinnest setup is the spine hop into bank 3
   (`g_engine[3].u_bank.out_data[110]`, +0.89 ps at SS timed as sign-off times it,
   +7.08 ps flat), which the flow's extraction reads up to 16 ps faster than sign-off,
