@@ -132,10 +132,23 @@ build of 81cc7ff (SHA-256, first eight digits): detector d7ccadfa / 323ea84c,
 detector_eco 56a13e3a / 8bbf33ab, engine 1547e4dc / 18751108, feeder 9d5fd02c /
 fbdb5d1c.
 
-Not run in the clone
---------------------
+Checks after the runs
+---------------------
 
-Flat timing, the target checks, the partition hashes, the slack check and the port
-table of each revision were started in the clone once the last run ended, and are not
-part of this record. They passed on the clean build of 81cc7ff, whose layouts are the
-same byte for byte (`FEC revision <eco_revision.rst>`__, Whole run on the new RTL).
+Run in the clone once the last run had ended (``make flat-timing targets`` and ``make
+flat-timing-detector_eco targets-detector_eco eco-partitions slack-detector_eco
+eco-ports``, side by side):
+
+* flat timing PASS in both revisions, at SS +7.08 ps setup and +28.03 ps hold, at FF
+  +9.61 ps hold (setup +186.43 ps base, +147.86 ps FEC revision);
+* targets PASS in both, SLVT 26.4% (base top), 27.6% (FEC revision top), 21.9%
+  (feeder), 19.3% (engine);
+* ECO PARTITIONS PASS: both GDS place the base's feeder once and engine four times,
+  each identical to its own routed GDS;
+* slack check of the FEC revision: every mode and corner passes (worst +0.89 ps setup
+  at SS, +12.29 ps hold at FF).
+
+The port table (``eco-ports``) had not ended when this record was written, and the
+equivalence, scan flush and self-tests of ``make signoff`` were not run in the clone.
+They passed on the clean build of 81cc7ff, whose layouts are the same byte for byte
+(`FEC revision <eco_revision.rst>`__, Whole run on the new RTL).

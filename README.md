@@ -73,9 +73,11 @@ partitions.
 - Release 1.1, FEC revision: SIGNOFF PASS detector_eco with `--release` on the same
   clone and build (31 checks, record 18 of 18 items, 10,453 s alone at -j 10, largest
   process 43.1 GiB): setup +0.90 ps at SS, hold +12.3 ps at FF, 316.0 mW, goal
-  `eco_cells` 270 (at most 541). Flat timing, targets, partition hashes, slack check
-  and port table were not rerun in the clone; they passed on the clean build of
-  81cc7ff, whose every final DEF and GDS is the clone's byte for byte.
+  `eco_cells` 270 (at most 541). In the clone after the runs, flat timing, targets,
+  partition hashes and the slack check passed for both revisions (flat +7.08 ps setup
+  at SS, +9.61 ps hold at FF); the port table, equivalence, scan flush and self-tests
+  were not rerun there, and passed on the clean build of 81cc7ff, whose every final
+  DEF and GDS is the clone's byte for byte.
 - Release 1.0 ([record](runs/release_1_0.rst)): one `make signoff
   SIGNOFF_FLAGS=--release` on a clean clone of ac77040 gave SIGNOFF PASS at every
   level of both revisions, every figure equal to the record of that time.
