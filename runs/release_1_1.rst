@@ -148,7 +148,20 @@ eco-ports``, side by side):
 * slack check of the FEC revision: every mode and corner passes (worst +0.89 ps setup
   at SS, +12.29 ps hold at FF).
 
-The port table (``eco-ports``) had not ended when this record was written, and the
-equivalence, scan flush and self-tests of ``make signoff`` were not run in the clone.
-They passed on the clean build of 81cc7ff, whose layouts are the same byte for byte
-(`FEC revision <eco_revision.rst>`__, Whole run on the new RTL).
+The rest of ``make signoff``'s checks were run in the same clone and build in a later
+session (``make eco-ports``, then ``make -O -j 2 verify-detector_eco eco-selftest
+eco-partitions-selftest targets-selftest``; exit 0, 315 s and 689 s):
+
+* port table of both revisions (setup at SS, hold at FF; the base at its 330 ps budgets,
+  the FEC revision at 405 ps): every group positive, the least slack in ``apr_llr``, at +15.11 ps
+  setup and +17.60 ps hold in the FEC revision (+37.56 / +28.91 ps in the base);
+* equivalence of the FEC revision's routed netlist with the RTL: EQUIVALENT, with the
+  partitions as boxes and ``scan_en`` held at 0; its self-test changed one AND2 to an OR2
+  and was found NOT-EQUIVALENT, as expected;
+* scan flush of the FEC revision: all 12 chains passed; the self-test's cut chain
+  (``scan_out[10]``) was caught;
+* the ECO self-tests (a clock cell to move, a clock cell changed after routing, 3,496
+  cells over the limit of 541, a moved pin, the 330 ps budget on the FEC outputs), the
+  partition self-test (another GDS named, an added rectangle) and the target self-tests
+  (channels, SLVT share, utilization, clock insertion, a missing input) each failed on
+  its planted fault, as each must.

@@ -75,9 +75,10 @@ partitions.
   process 43.1 GiB): setup +0.90 ps at SS, hold +12.3 ps at FF, 316.0 mW, goal
   `eco_cells` 270 (at most 541). In the clone after the runs, flat timing, targets,
   partition hashes and the slack check passed for both revisions (flat +7.08 ps setup
-  at SS, +9.61 ps hold at FF); the port table, equivalence, scan flush and self-tests
-  were not rerun there, and passed on the clean build of 81cc7ff, whose every final
-  DEF and GDS is the clone's byte for byte.
+  at SS, +9.61 ps hold at FF), and in the next session the port table (the same
+  figures as the clean build of 81cc7ff), equivalence (EQUIVALENT), scan flush (12
+  chains) and the ECO, partition and target self-tests passed there too
+  ([record](runs/release_1_1.rst), Checks after the runs).
 - Release 1.0 ([record](runs/release_1_0.rst)): one `make signoff
   SIGNOFF_FLAGS=--release` on a clean clone of ac77040 gave SIGNOFF PASS at every
   level of both revisions, every figure equal to the record of that time.
