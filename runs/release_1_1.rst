@@ -165,3 +165,17 @@ eco-partitions-selftest targets-selftest``; exit 0, 315 s and 689 s):
   partition self-test (another GDS named, an added rectangle) and the target self-tests
   (channels, SLVT share, utilization, clock insertion, a missing input) each failed on
   its planted fault, as each must.
+
+Run time of the base top
+------------------------
+
+The base top's ``--release`` run took 9,991 s, against 18,372 s for its ``--record``
+run at 8637226 on the clean build of 81cc7ff, with the same layout, the same -j 10
+and nothing else started beside either. The two runs' logs give the elapsed time at
+which each check ended, and every check that took time ended later in the record run:
+placement at 3,146 s against 487 s, crossings at 6,432 s against 553 s, IR at
+14,905 s against 7,274 s, routing at 18,325 s against 9,964 s. The memory log of the
+record run, read every 30 s, names sign-off's own processes as its two largest
+throughout and shows at least 7.9 GB available; no file outside that run's folder
+was last changed between 09:40 and 14:25 UTC of that day. The cause of the
+difference was not found. It touches no figure: the release run gave the record run's figures.
