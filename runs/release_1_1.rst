@@ -178,4 +178,5 @@ placement at 3,146 s against 487 s, crossings at 6,432 s against 553 s, IR at
 record run, read every 30 s, names sign-off's own processes as its two largest
 throughout and shows at least 7.9 GB available; no file outside that run's folder
 was last changed between 09:40 and 14:25 UTC of that day. The cause of the
-difference was not found. It touches no figure: the release run gave the record run's figures.
+difference was not found. It touches no figure: the release run gave the record
+run's figures.
