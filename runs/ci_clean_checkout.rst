@@ -83,3 +83,21 @@ stamps, the same GDS files too (engine 18751108..., feeder f5d0f9fe..., top
     flush: all 12 chains passed
     eco self-test count: eco: 3512 cells added and moved planned, over the limit of 532
     eco-partitions self-test: both planted faults caught
+
+CI did not run 2044f43 at first: ``.ci/run`` stopped at its disk check (15 GB free
+under the build folder, about 16 GB needed) before any build, since the machine's
+cache then held three build folders. Once a stale one was removed (44 GB free), the
+run of 2044f43 on a fresh clone with an empty environment and ``HOME`` exited 0 in
+4,695 s (78 minutes), its largest process at 7.4 GiB, beside the release clone's port
+table, equivalence, scan flush and self-tests for its first 15 minutes. Its final
+DEF and GDS of the top (d7ccadfa... / 323ea84c...) and its final DEF of the FEC
+revision (56a13e3a...), the engine (1547e4dc...) and the feeder (9d5fd02c...) equal
+those of release 1.1. Lines from it::
+
+    pass detector setup func/slow: worst slack +0.89 ps
+    pass detector hold func/fast: worst slack +12.29 ps
+    equiv: detector: exit 0, EQUIVALENT, 3 s
+    flush: all 12 chains passed
+    ECO PARTITIONS PASS: the revision uses the base's partition files and layouts unchanged
+    flat timing self-test: the planted hop failure, the missing SPEF and the SPEF of
+      another netlist were caught

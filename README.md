@@ -170,7 +170,11 @@ Open:
   ([record](runs/ci_clean_checkout.rst)), and 87 minutes for 5e07ab0 (`.ci/run` on a
   clean clone with an empty environment and HOME, exit 0) beside a feeder whole run.
   CI on 220053f failed after 3,351 s in the top's sizing stage (see above); CI on
-  8637226 passed in 6,956 s (116 minutes), within its 180-minute limit.
+  8637226 passed in 6,956 s (116 minutes), within its 180-minute limit. CI on 2044f43
+  stopped at `.ci/run`'s disk check (15 GB free, 16 GB needed) before building;
+  with the space freed, `.ci/run` on a fresh clone of 2044f43 exited 0 in 4,695 s
+  (78 minutes) and rebuilt release 1.1's layouts byte for byte
+  ([record](runs/ci_clean_checkout.rst)).
 
 ## RTL freeze
 
